@@ -23,7 +23,7 @@ Ports
    * - ``rst_n``
      - in
      - 1
-     - Reset, active low. Assertion is asynchronous, release is synchronized inside (two stages).
+     - Reset, active low. Assertion is asynchronous, release is synchronized to ``clk_core`` (see Reset).
    * - ``scan_clk``
      - in
      - 1
@@ -31,7 +31,8 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     - 1 selects ``scan_clk`` at the clock root and bypasses the reset synchronizer. 0 in functional use.
+     - 1 selects ``scan_clk`` at the clock root and lets ``rst_n`` reach the registers directly. 0 in functional
+       use.
    * - ``scan_en``
      - in
      - 1
@@ -89,6 +90,38 @@ Both streams follow AXI4-Stream. A beat moves when tvalid and tready are high at
 Once the block raises ``m_axis_tvalid``, it holds the beat until it is taken, and the source must do the same on the
 input. Every input goes into a register with no logic before it, and every output comes from a register, except
 ``m_axis_tready`` as noted.
+
+Reset
+-----
+
+``rst_n`` takes effect at once when it falls. Every control register goes to its reset value without waiting for a
+clock edge, and ``s_axis_tready`` and ``m_axis_tvalid`` are 0 from then on.
+
+The release is synchronized to ``clk_core``. Counting the rising edges of ``clk_core`` from the first one after
+``rst_n`` rises, the block leaves reset as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Edge
+     - Effect
+   * - 1, 2
+     - The synchronizer takes the release. Every control register still holds its reset value.
+   * - 3
+     - Every control register is released at this edge, all of them at once. None changes yet.
+   * - 4
+     - ``s_axis_tready`` rises. This is the first edge at which a control register can leave its reset value.
+   * - 5
+     - First edge at which an input beat can be accepted. A beat offered since the release is taken here.
+
+``m_axis_tvalid`` stays 0 until the first output beat. If ``rst_n`` rises within the recovery time of a rising edge,
+that edge may not count as edge 1, and the whole sequence then comes one cycle later.
+
+With ``test_mode`` at 1 the synchronizer is bypassed, and ``rst_n`` resets and releases every control register
+directly, with no clock edge. ``s_axis_tready`` then rises at the first rising edge of ``scan_clk`` after ``rst_n``
+rises. ``test_mode`` is static in use. A change while ``rst_n`` is high can assert or release the reset in the
+middle of a cycle, so the block must be reset after it.
 
 Beats
 -----
@@ -292,7 +325,7 @@ Where requests meet
      - Everything resets, since there is one domain: shadow registers, counters, receiver state, frames in flight,
        output pool and any waiting status request. Output stops at once, possibly inside a row or packet, and the
        sink may have seen any prefix of the rows that the received pixels decide. While ``rst_n`` is low and until
-       the release has passed the synchronizer, ``s_axis_tready`` and ``m_axis_tvalid`` are 0, so no port takes or
+       edge 4 of the release (see Reset), ``s_axis_tready`` and ``m_axis_tvalid`` are 0, so no port takes or
        gives a transfer.
    * - Beat offered in the first cycle after reset
      - It stays on the port until ``s_axis_tready`` rises, is accepted once, and is handled as the first beat after

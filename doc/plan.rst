@@ -269,9 +269,65 @@ Skew over all registers and macro clock pins must stay within 0.6 ns.
 Clock gates (``edi_clock_gate``, a latch gate with its test enable on ``scan_en``) stop the lanes when no solve is
 in flight, the accumulator and window on empty slots, and the SRAM interface registers when not accessed.
 
-There is one reset. ``rst_n`` asserts asynchronously, and ``edi_reset_sync`` releases it after two rising edges.
-In scan (``test_mode`` = 1) the synchronizer is bypassed so the pin controls the reset directly. Only control
-registers take the reset. A reset ends every frame and packet in flight, as the interface note describes.
+There is one reset, ``rst_n``, and only control registers take it. A reset ends every frame and packet in flight,
+as the interface note describes.
+
+``edi_reset_sync`` releases the reset in two rising edges with its two-stage synchronizer, and distributes it
+through one register copy for each unit that takes the reset (``u_reset_sync.region_copy[9:0]``, driving
+``region_rst_n[9:0]``). Each copy is cleared asynchronously by the synchronized reset and set at the next rising
+edge, so assertion stays asynchronous all the way to the registers, and every control register is released at
+the third rising edge of clk_core after ``rst_n`` rises. The copies sit in the synchronizer's module, so no
+unit's ports change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Copy
+     - Unit
+     - Reset pins after synthesis
+   * - 0
+     - ``u_rx``
+     - 51
+   * - 1
+     - ``u_config``
+     - 138
+   * - 2
+     - ``u_line_buffer``
+     - 126
+   * - 3
+     - ``u_window``
+     - 13
+   * - 4
+     - ``u_cov_accum``
+     - 12
+   * - 5
+     - ``u_solve_dispatch`` with both lanes
+     - 24 + 2 x 88
+   * - 6
+     - ``u_blend``
+     - 36
+   * - 7
+     - ``u_diag_buffer``
+     - 15
+   * - 8
+     - ``u_out_reorder``
+     - 209
+   * - 9
+     - ``u_tx``
+     - 7
+
+We use ten copies because a single synchronized reset net reached all 807 reset pins from one flop. After layout
+it crossed the band and the channels to the SRAM chip-select registers through about 30 buffers, and recovery at
+the slow corner had little margin. Each copy drives only its own unit, so placement pulls it into that unit's
+region and its net stays local. The synchronizer's output then has ten loads and a whole period to reach them.
+Two regions remain wide. The chip-select registers of the line ring and of the output pool sit in several
+channels each, so those two copies still reach across more than one macro column. The lanes are instanced inside
+the dispatcher and share its copy.
+
+In scan (``test_mode`` = 1) the synchronizer and the copies are bypassed, so the pin controls every register's
+reset directly. The copies are then cleared from the pin as well, and shifting a pattern through them resets
+nothing.
 
 Modes
 -----

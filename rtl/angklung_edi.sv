@@ -24,8 +24,21 @@ module angklung_edi
 );
 
   // CLOCK AND RESET
-  logic clk;
-  logic core_rst_n;
+  // One reset copy for each unit that takes the reset
+  localparam int REGION_RX = 0;
+  localparam int REGION_CONFIG = 1;
+  localparam int REGION_LINE_BUFFER = 2;
+  localparam int REGION_WINDOW = 3;
+  localparam int REGION_COV_ACCUM = 4;
+  localparam int REGION_DISPATCH = 5;
+  localparam int REGION_BLEND = 6;
+  localparam int REGION_DIAG_BUFFER = 7;
+  localparam int REGION_OUT_REORDER = 8;
+  localparam int REGION_TX = 9;
+  localparam int REGIONS = 10;
+
+  logic               clk;
+  logic [REGIONS-1:0] region_rst_n;
 
   edi_clock_mux u_clock_mux (
     .clk_func (clk_core),
@@ -34,11 +47,13 @@ module angklung_edi
     .clk_out  (clk)
   );
 
-  edi_reset_sync u_reset_sync (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .bypass    (test_mode),
-    .rst_n_out (core_rst_n)
+  edi_reset_sync #(
+    .REGIONS (REGIONS)
+  ) u_reset_sync (
+    .clk          (clk),
+    .rst_n_in     (rst_n),
+    .bypass       (test_mode),
+    .region_rst_n (region_rst_n)
   );
 
   // Scan chains are stitched after placement; until then the outputs are held low.
@@ -72,7 +87,7 @@ module angklung_edi
 
   edi_axis_rx u_rx (
     .clk            (clk),
-    .rst_n          (core_rst_n),
+    .rst_n          (region_rst_n[REGION_RX]),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tuser   (s_axis_tuser),
     .s_axis_tlast   (s_axis_tlast),
@@ -103,7 +118,7 @@ module angklung_edi
 
   edi_config u_config (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[REGION_CONFIG]),
     .cfg_write        (cfg_write),
     .cfg_address      (cfg_address),
     .cfg_value        (cfg_value),
@@ -143,7 +158,7 @@ module angklung_edi
 
   edi_line_buffer u_line_buffer (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[REGION_LINE_BUFFER]),
     .scan_en          (scan_en),
     .rx_valid         (rx_valid),
     .rx_ready         (rx_ready),
@@ -188,7 +203,7 @@ module angklung_edi
 
   edi_window u_window (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (region_rst_n[REGION_WINDOW]),
     .scan_en           (scan_en),
     .tick              (tick),
     .col_valid         (col_valid),
@@ -229,7 +244,7 @@ module angklung_edi
 
   edi_cov_accum u_cov_accum (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (region_rst_n[REGION_COV_ACCUM]),
     .scan_en           (scan_en),
     .tick              (tick),
     .window_luma       (window_luma),
@@ -254,7 +269,7 @@ module angklung_edi
 
   edi_solve_dispatch u_solve_dispatch (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[REGION_DISPATCH]),
     .scan_en          (scan_en),
     .tick             (tick),
     .terms_valid      (terms_valid),
@@ -294,7 +309,7 @@ module angklung_edi
 
   edi_blend u_blend (
     .clk             (clk),
-    .rst_n           (core_rst_n),
+    .rst_n           (region_rst_n[REGION_BLEND]),
     .scan_en         (scan_en),
     .tick            (tick),
     .res_valid       (res_valid),
@@ -350,7 +365,7 @@ module angklung_edi
 
   edi_diag_buffer u_diag_buffer (
     .clk              (clk),
-    .rst_n            (core_rst_n),
+    .rst_n            (region_rst_n[REGION_DIAG_BUFFER]),
     .scan_en          (scan_en),
     .lookup           (diag_lookup),
     .lookup_first_col (diag_first_col),
@@ -372,7 +387,7 @@ module angklung_edi
 
   edi_out_reorder u_out_reorder (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (region_rst_n[REGION_OUT_REORDER]),
     .scan_en           (scan_en),
     .tick              (tick),
     .out_valid         (out_valid),
@@ -395,7 +410,7 @@ module angklung_edi
 
   edi_axis_tx u_tx (
     .clk               (clk),
-    .rst_n             (core_rst_n),
+    .rst_n             (region_rst_n[REGION_TX]),
     .pixel_valid       (pixel_valid),
     .pixel_ready       (pixel_ready),
     .pixel_row_first   (pixel_row_first),

@@ -60,6 +60,13 @@ driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 against = "mean"
 
+# Two solver lanes sustain 1280x720 at 60 Hz: 112 MHz / (1280 x 720 x 60) = 2.025 cycles per output pixel.
 [[goal]]
 figure = "bench_cycles_per_output_pixel"
-max = 1.08
+max = 2.025
+
+# Outline at 55% starting utilization: 1.16 mm2 of synthesized cells / 0.55 + 14 macros with 10 um halos
+# (4.30 mm2) = 6.41 mm2 of core at 1.6:1, plus the core margin.
+[[goal]]
+figure = "die_area_um2"
+max = 6500000

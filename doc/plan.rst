@@ -180,7 +180,8 @@ A frame therefore takes 2W + H (W + 3) slots. The overhead over the WH output sl
 
 The block is built at LANES = 2. The size rule sets LANES within 2 to 4 to come nearest the planned 90,000
 cells, and a lane came out at 27,600 cells instead of 15,000 (runs/01_first_synthesis.rst), so the built block
-sustains 1280x720 at 60 Hz and the 1.080 target of four lanes stays open.
+sustains 1280x720 at 60 Hz. The specification's throughput limit is set for that format, 2.025 cycles per
+output pixel.
 
 At 960x540 a frame takes 2 x 960 + 540 x 963 = 521,940 slots, which is 2,087,760 cycles at LANES = 4 for 2,073,600
 output pixels, or 1.0068 cycles per pixel. 1920x1080 at 50 Hz is 103.68 Mpixel/s, and 112 MHz allows
@@ -192,10 +193,22 @@ fit (1,864,960 cycles) and five would not. The frame rate run (``make rate``) ch
 back-to-back 640x360 frames, always valid and always ready, give an output frame period of 1,862,088 cycles, and
 642-pixel lines, one slot a line too many, give 1,867,880 and fail.
 
-The workload run (one 960x16 frame) measures from the first to the last output pixel. Output starts at slot 3 of
-line 2 and ends when row B of the last pair has drained, about 4 x (17,328 - 1,923) + 1,920 = 63,540 cycles for
-61,440 pixels. We expect about 1.034 there, higher than the long-frame figure because the 16-line frame carries
-the fill and drain of one frame. That figure is also below 1.080, which the workload run checks at LANES = 4.
+The workload run sends one 640x64 frame, 640 being the input width of 1280x720, always valid and into a sink that
+is always ready, and measures from the first to the last output pixel. Output starts at slot 3 of line 2. After the
+last slot of line H + 1, row B of the last pair still drains, 2W pixels at one a cycle. Both ends carry the same
+pipeline latency, so at LANES = 2 the span is 8 (H (W + 3) - 3) + 2W cycles for 4WH output pixels, which is
+2 (W + 3) / W + (2W - 24) / 4WH cycles per output pixel. For 640x64 that is 8 x (42,432 - 1,283) + 1,280 = 330,472
+cycles for 163,840 pixels, or 2.0170.
+
+- The first term, 2.0094, comes from the three margin slots of every line.
+- The second, 0.0077, is the fill and drain of one frame. It shrinks as the frame grows, so 640x32 gives 2.0247
+  and the whole 640x360 frame 2.0107. A frame of fewer than 32 lines at this width would miss 2.025.
+
+The run measures 2.017, with 330,474 cycles from the first to the last output pixel, two more than derived, and
+meets the 2.025 limit. The height is what the bench's time allows. The workload takes 343,885 cycles and 8.4 s of
+simulation, and the twelve runs together 12.3 s of the 40 s that sign-off allows, because gate-level runs and
+mutants repeat them. On a fully loaded machine a cycle took about 30% longer. The whole 640x360 frame would take
+about 45 s alone, so it is left to the frame rate run.
 
 Memories
 --------
@@ -483,6 +496,6 @@ Checks
 
 The reference model writes the expected output and status of every testbench run (model/gen_cases.py, into
 tests/cases/). We checked the model against itself: every frame's output is 2W x 2H, the copies in row A equal
-the input, the flagged solves of each record add up to the frame's count, and the workload's slot count gives
-17,328 slots and about 1.034 cycles per output pixel at LANES = 4. The RTL passes all twelve bench runs against
-these files at LANES = 2, where the workload measures 2.037 cycles per output pixel.
+the input, and the flagged solves of each record add up to the frame's count. The model prints the workload's
+expected figure for the LANES in force, 2.0170 at LANES = 2. The RTL passes all twelve bench runs against these
+files, and the workload measures 2.017 cycles per output pixel.

@@ -1,6 +1,7 @@
 import argparse
 import math
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -10,6 +11,7 @@ from edi_model import config_beat, pixel_beat, reserved_beat, status_beat
 
 
 GENERATOR = "model/gen_cases.py"
+PACKAGE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "edi_pkg.sv")
 
 FRAME_WIDTH = 0x00
 FRAME_HEIGHT = 0x01
@@ -156,7 +158,8 @@ def line_start(width, line):
 # CASES
 
 def case_workload():
-    return size_beats(960, 16) + frame_beats(make_image(960, 16, 101))
+    # Input width of 1280x720, and as many lines as the bench's time allows.
+    return size_beats(640, 64) + frame_beats(make_image(640, 64, 101))
 
 
 def case_backpressure():
@@ -400,12 +403,21 @@ def check_case(name, model, output, packets):
             raise edi_model.CaseError(f"{name}: empty COND_FLAGS range")
 
 
-def workload_ratio(model):
+def built_lanes():
+    with open(PACKAGE) as handle:
+        match = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise edi_model.CaseError(f"no LANES in {PACKAGE}")
+    return int(match.group(1))
+
+
+def workload_ratio(model, lanes):
     width, height, slots = model.slot_counts()[0]
+    slot_cycles = -(-15 // lanes)
     pixels = 4 * width * height
     # Output runs from the first output slot of line 2 to the end of line H+1, then row B of the last pair drains.
-    span = 4 * (slots - 2 * width - 3) + 2 * width
-    return slots, pixels, span / pixels
+    span = slot_cycles * (slots - 2 * width - 3) + 2 * width
+    return slots, pixels, span, span / pixels
 
 
 def main():
@@ -424,8 +436,10 @@ def main():
         print(f"{name:14s} {len(beats):6d} input beats {len(output):6d} output beats {len(packets):2d} status packets "
               f"{sum(slots for _, _, slots in model.slot_counts()):6d} slots {flagged:5d} flagged solves")
         if name == "workload":
-            slots, pixels, ratio = workload_ratio(model)
-            print(f"{'':14s} {slots} slots for {pixels} output pixels, about {ratio:.3f} cycles per output pixel")
+            lanes = built_lanes()
+            slots, pixels, span, ratio = workload_ratio(model, lanes)
+            print(f"{'':14s} {slots} slots for {pixels} output pixels, about {span} cycles from first to last, "
+                  f"{ratio:.4f} cycles per output pixel at LANES = {lanes}")
 
 
 if __name__ == "__main__":

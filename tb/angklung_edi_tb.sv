@@ -3,14 +3,16 @@
 module angklung_edi_tb;
 
   // LIMITS
-  localparam int INPUT_DEPTH = 65536;
-  localparam int OUTPUT_DEPTH = 131072;
+  localparam int INPUT_DEPTH = 131072;
+  localparam int OUTPUT_DEPTH = 524288;
   localparam int STATUS_DEPTH = 4096;
   localparam int RESET_CYCLES = 10;
   localparam int IDLE_LIMIT = 40000;          // cycles without a transfer on either stream
   localparam int DRAIN_CYCLES = 3000;
   localparam int ERROR_LIMIT = 10;
   localparam real SCAN_PERIOD_NS = 40.0;
+  localparam int RELEASE_EDGES = 3;           // synchronizer stages and the regional copy
+  localparam int PULSE_WAIT_LIMIT = 1000;
 
   // Bit 34 is never set in a case file, so it marks the words that $readmemh left unfilled.
   localparam logic [35:0] UNFILLED = 36'h4_0000_0000;
@@ -72,6 +74,7 @@ module angklung_edi_tb;
   int status_count = 0;
   int reset_requests = 0;
   int reset_marks = 0;
+  int resets_given = 0;
 
   // RUN SETTINGS
   string test_name = "";
@@ -79,6 +82,7 @@ module angklung_edi_tb;
   real period_ns = 8.928;
   bit source_gaps = 1'b1;
   bit stall_on_status = 1'b0;
+  int first_pulse = INPUT_DEPTH;              // reset requests from this one on are given as pulses
   ready_mode_t ready_mode = READY_MOSTLY;
 
   // STATE
@@ -98,6 +102,8 @@ module angklung_edi_tb;
   int ready_cycles_left = 0;
   int stall_cycles_left = 0;
   int row_wait_cycles = 0;
+  int release_edge = -1;                      // rising edges since rst_n rose, -1 once the release is checked
+  bit pulse_in_cycle = 1'b0;
 
   int output_index = 0;
   int status_index = 0;
@@ -245,11 +251,15 @@ module angklung_edi_tb;
         ready_mode = READY_ALWAYS;
       end
       "backpressure": ready_mode = READY_LONG_STALLS;
+      "reset": first_pulse = 1;
       "toggle": ready_mode = READY_TOGGLE;
       "random_ready": ready_mode = READY_RANDOM;
       "config_status": stall_on_status = 1'b1;
       // Capture mode runs the functional logic on scan_clk, with the reset synchronizer bypassed
-      "small": test_mode = 1'b1;
+      "small": begin
+        test_mode = 1'b1;
+        first_pulse = 0;
+      end
       default: ready_mode = READY_MOSTLY;
     endcase
 
@@ -264,7 +274,7 @@ module angklung_edi_tb;
     if (reset_cycles_left > 0) begin
       reset_cycles_left--;
       if (reset_cycles_left == 0) begin
-        rst_n = 1'b1;
+        release_reset();
         present_beat();
       end
       return;
@@ -280,11 +290,15 @@ module angklung_edi_tb;
       return;
     end
     if (input_beats[input_index][35]) begin
-      if (!test_mode) begin
+      if (resets_given < first_pulse) begin
         apply_reset();
-      end else if (pulse_wait_cycles < 2) begin
+      end else if (pulse_wait_cycles < 2
+                   || (!test_mode && !m_axis_tvalid && pulse_wait_cycles < PULSE_WAIT_LIMIT)) begin
         pulse_wait_cycles++;
       end else begin
+        if (!test_mode && !m_axis_tvalid) begin
+          fail($sformatf("no output beat for a reset pulse to cut within %0d cycles", PULSE_WAIT_LIMIT));
+        end
         pulse_wait_cycles = 0;
         pulse_reset();
       end
@@ -341,6 +355,8 @@ module angklung_edi_tb;
   task automatic apply_reset();
     int mark;
     rst_n = 1'b0;
+    release_edge = -1;
+    resets_given++;
     reset_cycles_left = RESET_CYCLES;
     mark = output_index;
     while (mark < output_count && !output_beats[mark][35]) begin
@@ -357,18 +373,55 @@ module angklung_edi_tb;
     row_open = 1'b0;
   endtask
 
-  // In capture mode rst_n reaches the registers directly, so the reset is a pulse from a falling edge to a quarter
-  // period later, with no clock edge inside it. It comes two cycles after the last transfer, while that beat is
-  // still being handled inside the block.
+  // A pulse runs from a falling edge to a quarter period later, with no clock edge inside it, so only the
+  // asynchronous assertion can act on it. It comes two cycles after the last transfer, while that beat is still
+  // being handled inside the block. In functional mode it also waits for an output beat on the port, which it must
+  // then withdraw.
   task automatic pulse_reset();
     apply_reset();
+    pulse_in_cycle = 1'b1;
     reset_cycles_left = 0;
-    #(SCAN_PERIOD_NS / 4.0);
+    #(clock_period() / 4.0);
     if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
       fail("s_axis_tready or m_axis_tvalid is not 0 during a reset pulse");
     end
-    rst_n = 1'b1;
+    release_reset();
     present_beat();
+  endtask
+
+  task automatic release_reset();
+    rst_n = 1'b1;
+    release_edge = 0;
+  endtask
+
+  // RESET RELEASE
+  // Every control register is released at rising edge RELEASE_EDGES after rst_n rises, or at once in test mode,
+  // where the pin reaches them directly. Both ports stay 0 up to that edge, and an idle receiver raises
+  // s_axis_tready at the next one.
+  always @(posedge bench_clk) begin
+    if (release_edge >= 0) begin
+      release_edge++;
+    end
+  end
+
+  task automatic check_release();
+    int last_quiet_edge;
+    if (release_edge <= 0) begin
+      return;
+    end
+    last_quiet_edge = test_mode ? 0 : RELEASE_EDGES;
+    if (release_edge <= last_quiet_edge) begin
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+        fail($sformatf("s_axis_tready %b m_axis_tvalid %b after edge %0d of the reset release, expected 0 to edge %0d",
+                       s_axis_tready, m_axis_tvalid, release_edge, last_quiet_edge));
+      end
+    end else begin
+      if (s_axis_tready !== 1'b1) begin
+        fail($sformatf("s_axis_tready %b after edge %0d of the reset release, expected 1 (first edge out of reset)",
+                       s_axis_tready, release_edge));
+      end
+      release_edge = -1;
+    end
   endtask
 
   // SINK
@@ -520,6 +573,8 @@ module angklung_edi_tb;
       if (!rst_n) begin
         checking = 1'b1;
       end
+      pulse_in_cycle = 1'b0;
+      check_release();
 
       drive_source();
       drive_sink(drain);
@@ -573,9 +628,10 @@ module angklung_edi_tb;
   end
 
   // STREAM RULES
-  // A sender keeps tvalid and the beat until the transfer. Reset clears tvalid, so it disables the rule.
+  // A sender keeps tvalid and the beat until the transfer. Reset clears tvalid, so it disables the rule, also for
+  // a pulse that fell between two edges.
   property output_held;
-    @(posedge bench_clk) disable iff (!rst_n || !checking)
+    @(posedge bench_clk) disable iff (!rst_n || !checking || pulse_in_cycle)
       m_axis_tvalid && !m_axis_tready |=> m_axis_tvalid && $stable(m_axis_tdata) && $stable(m_axis_tuser)
                                           && $stable(m_axis_tlast);
   endproperty

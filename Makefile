@@ -42,7 +42,15 @@ FINAL := $(BUILD)/final/$(TOP)
 KIT_RC_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 PYTHON_EXE ?= /opt/eda/bin/python
 
-FLOW_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+# OUTLINE AND PLACEMENT
+# The outline comes from the channels at their fill (channels), or from the specified utilization with the channels
+# sharing the width that the macro columns leave (utilization).
+OUTLINE_MODE ?= channels
+CHANNEL_FILL ?= 0.3
+PLACE_DENSITY ?= 0.60
+LAYOUT_SETTINGS = OUTLINE_MODE=$(OUTLINE_MODE) CHANNEL_FILL=$(CHANNEL_FILL) PLACE_DENSITY=$(PLACE_DENSITY)
+
+FLOW_ENV = $(LAYOUT_SETTINGS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
   SRAM_LIB=$(SRAM_LIB) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .DELETE_ON_ERROR:
@@ -66,13 +74,13 @@ $(BUILD)/synth/inputs: FORCE $(SRAM_LIB)
 	$(call record_inputs,$(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SLOW_LIB) $(SRAM_LIB) $(SRAM_KIT_LEF),$(RTL_FILES) $(SYNTH_KEEP_MODULES))
 
 $(BUILD)/floorplan/inputs: FORCE $(NETLIST) $(SRAM_LEF)
-	$(call record_inputs,$(NETLIST) $(SRAM_LEF) flow/setup.tcl flow/floorplan.tcl flow/pin_order.txt $(FUNC_SDC) $(SCAN_INSERT),$(SCAN_INSERT))
+	$(call record_inputs,$(NETLIST) $(SRAM_LEF) flow/setup.tcl flow/floorplan.tcl flow/pin_order.txt $(FUNC_SDC) $(SCAN_INSERT),$(SCAN_INSERT) $(LAYOUT_SETTINGS))
 
 $(BUILD)/pdn/inputs: FORCE $(FLOORPLAN).odb
 	$(call record_inputs,$(FLOORPLAN).odb flow/setup.tcl flow/pdn.tcl,)
 
 $(BUILD)/place/inputs: FORCE $(PDN).odb
-	$(call record_inputs,$(PDN).odb flow/setup.tcl flow/padding.tcl flow/place.tcl $(FUNC_SDC) $(SCAN_STITCH),$(SCAN_STITCH))
+	$(call record_inputs,$(PDN).odb flow/setup.tcl flow/padding.tcl flow/place.tcl $(FUNC_SDC) $(SCAN_STITCH),$(SCAN_STITCH) $(LAYOUT_SETTINGS))
 
 $(BUILD)/cts/inputs: FORCE $(PLACE).odb
 	$(call record_inputs,$(PLACE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/cts.tcl $(FUNC_SDC),)

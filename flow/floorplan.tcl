@@ -84,7 +84,7 @@ foreach mterm [$master getMTerms] {
 # copies of the read data for each consumer, the channel's own cells, the clock branch and the scan chains: at a
 # 60% fill the first global route overflowed along the upper half of every channel while the band stayed clear.
 set halo 5.0
-set channel_fill 0.3
+set channel_fill [expr {[info exists ::env(CHANNEL_FILL)] ? $::env(CHANNEL_FILL) : 0.3}]
 set um_per_net [expr {1.0 / ($channel_fill * (1 / 0.46 + 0.8 / 0.92))}]
 set least_channel 20.0
 # Open outputs and tied inputs take no track out of the channel.
@@ -165,7 +165,9 @@ foreach inst [$block getInsts] {
 }
 set rotated_width $macro_height
 set rotated_height $macro_width
-set macro_keepout [expr {14 * ($rotated_width + 2 * $halo) * ($rotated_height + 2 * $halo)}]
+# The specification counts a 10 um halo round every macro, wider than the keep-out that the layout uses.
+set rated_halo 10.0
+set macro_keepout [expr {14 * ($rotated_width + 2 * $rated_halo) * ($rotated_height + 2 * $rated_halo)}]
 set core_area [expr {$cell_area / $utilization + $macro_keepout}]
 set core_width [expr {sqrt($core_area * $aspect)}]
 set site_width 0.46
@@ -208,9 +210,41 @@ set channel_report [lmap line $channel_report gap $gaps {
 set block_width [expr {7 * $rotated_width + [tcl::mathop::+ {*}$gaps]}]
 set block_height [expr {$strip + 2 * $rotated_height + $seam}]
 set bound "utilization"
-if {$core_width < $block_width} {
+set outline_mode [expr {[info exists ::env(OUTLINE_MODE)] ? $::env(OUTLINE_MODE) : "channels"}]
+if {$core_width < $block_width && $outline_mode eq "channels"} {
   set core_width $block_width
   set bound "macro block"
+} elseif {$core_width < $block_width} {
+  # Utilization sets the width: the channels share what the columns leave, in proportion to their nets.
+  set spare [expr {$core_width - 7 * $rotated_width - 7 * $reserved_pitch}]
+  set fixed 0.0
+  set weights 0.0
+  foreach gap $gaps {
+    if {$gap > 2 * $halo + 15} {
+      set weights [expr {$weights + $gap - 2 * $halo}]
+    } else {
+      set fixed [expr {$fixed + $gap}]
+    }
+  }
+  set scale [expr {($spare - $fixed - 2 * $halo * ([llength $gaps] - 2)) / $weights}]
+  set x $margin_x
+  for {set i 0} {$i < [llength $gaps]} {incr i} {
+    set gap [lindex $gaps $i]
+    if {$gap > 2 * $halo + 15} {
+      set gap [expr {2 * $halo + ($gap - 2 * $halo) * $scale}]
+    }
+    if {$i + 1 < [llength $gaps]} {
+      set next [snap_up [expr {$x + $rotated_width + $gap}] $reserved_pitch $column_phase]
+      set gap [expr {$next - $x - $rotated_width}]
+      set x $next
+    }
+    lset gaps $i $gap
+  }
+  set channel_report [lmap line $channel_report gap $gaps {
+    regsub {[\d.]+ um$} $line [format "%.2f um" $gap]
+  }]
+  set block_width [expr {7 * $rotated_width + [tcl::mathop::+ {*}$gaps]}]
+  puts [format "floorplan: channels filled to %.0f%% of their vertical tracks" [expr {100 * $channel_fill / $scale}]]
 }
 set row_height 2.72
 set core_width [snap_up $core_width $site_width 0]

@@ -107,7 +107,8 @@ dict for {name points} $targets {
 puts "place: [llength $held] SRAM interface registers held beside their pins of [dict size $targets] found"
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
+global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
 
 # The soft and half-density blockages only steer global placement; legalization and repair may use every site,
 # and the interface registers are legalized with the rest.

@@ -54,7 +54,7 @@ FLOW_ENV = $(LAYOUT_SETTINGS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
   SRAM_LIB=$(SRAM_LIB) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts global-route route compliance gds views routed-timing signoff check-floorplan test-floorplan-check pictures versions FORCE
+.PHONY: all synth floorplan pdn place cts global-route route compliance gds views routed-timing signoff check-floorplan test-floorplan-check check-outline test-outline-check pictures versions FORCE
 
 all: place
 
@@ -254,6 +254,25 @@ CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) PIN_O
 
 check-floorplan: $(PLACE).odb
 	env $(CHECK_ENV) DEF=$(PLACE).def openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# OUTLINE
+# Die area, aspect and starting utilization at the floorplan; misses listed in signoff/pending are reported as open.
+OUTLINE_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LIMITS=signoff/angklung_edi.limits.toml \
+  PENDING=signoff/pending
+
+check-outline: $(FLOORPLAN).odb
+	env $(OUTLINE_ENV) DEF=$(FLOORPLAN).def openroad -exit -no_splash scripts/check_outline.tcl
+
+# The check must fail on a floorplan turned on its side, whose long edge then faces west.
+test-outline-check: $(FLOORPLAN).odb
+	@mkdir -p $(BUILD)/tests
+	sed -E 's/^DIEAREA \( 0 0 \) \( ([0-9]+) ([0-9]+) \) ;/DIEAREA ( 0 0 ) ( \2 \1 ) ;/' $(FLOORPLAN).def > $(BUILD)/tests/outline_turned.def
+	@if env $(OUTLINE_ENV) DEF=$(BUILD)/tests/outline_turned.def openroad -exit -no_splash scripts/check_outline.tcl \
+	  > $(BUILD)/tests/outline_turned.log 2>&1; then \
+	  echo "test-outline-check: FAIL, the check passed a floorplan with its long edge west"; exit 1; \
+	elif grep 'FAIL: .*long edge west' $(BUILD)/tests/outline_turned.log; then \
+	  echo "test-outline-check: PASS, the check failed as it must"; \
+	else echo "test-outline-check: FAIL, the check stopped without judging the outline"; tail -3 $(BUILD)/tests/outline_turned.log; exit 1; fi
 
 # The check must fail on a layout whose north pins are out of order: the first two input data pins swap places.
 test-floorplan-check: $(PLACE).odb

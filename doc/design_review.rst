@@ -171,3 +171,57 @@ and then fixed in the plan. No requirement was eased. The last column names the 
        control register is released at the third rising edge of clk_core, assertion stays asynchronous, and test
        mode bypasses the copies.
      - the testbench's reset release check (third edge), recovery and removal slack at the slow and fast corners
+   * - R23
+     - Variant A of the 55% outline. The channels hold only about 0.037 mm2 of interface registers (at most 1,274),
+       so the band carries 1.12 mm2 of cells, 1.21 mm2 with padding, in 1.81 mm2. It starts at 67% and ends near
+       77% after taps, repair and the tree, above the 74% that failed to route on sky130hd.
+     - Major
+     - The plan's band figure is corrected to 67%. Variant A was still laid out to measure both limits, and its
+       global route overflowed in the band as well as in the channels.
+     - outline record, variant A's congestion by region
+   * - R24
+     - The plan gives no strap sizes, no drop figure and no share of the 3%. A resistive model with 3.33 mA per
+       SRAM, edge feeds and met4 straps of 1.6 um every 27.6 um per net puts the worst point at the seam bars of
+       ring column 4 and the diagonal column, 18 to 28 mV, a third to a half of the 54 mV limit before any logic
+       current.
+     - Major
+     - The plan now states the grid's sizes, and the drop is measured at the workload's power with the feed
+       points where the chip's straps meet the block. The block takes its measured share (about 2%) of the 3%,
+       which the integration notes hand to the chip. No seam straps were added, since the measured drop is within
+       the limit.
+     - sign-off ir check on the final layout
+   * - R25
+     - Variant A gives the east channel 19.75 um, 9.75 um after the halo. A padded sdfxtp_1 needs 10.58 um, so no
+       pool interface register fits, and most dout1 pins of the last pool column would drive 160 to 560 um of wire
+       against the macro's 27.56 fF limit.
+     - Major
+     - A channel keeps at least 32 um (halo, a padded register and a clock buffer). Variant A was not taken further.
+     - outline record
+   * - R26
+     - The plan quotes 80% channel fill at the specified outline. The back-to-back gaps carry no nets, so the 450
+       nets share 261.4 um at 2.9 tracks a um, which is 59%.
+     - Minor
+     - Figure restated as 59% of the raw tracks. The conclusion stands, since 60% overflowed in the first route.
+     - outline record
+   * - R27
+     - addr1[8:7] lie on the port-0 long edge and csb1 and addr1[6:2] on a short edge, so a lower pool macro's read
+       address spans both channels and the strip, which then holds active registers as well as ties. Tie cells
+       cannot stand in the 11.3 um back-to-back gaps, which the halos cover.
+     - Minor
+     - Ties stand in the strip and the band and reach the gaps' pins on met2. The routed layout connects every
+       macro pin, and the pool's port-1 address registers stand in the strip.
+     - routing and LVS checks of sign-off
+   * - R28
+     - The 10 um halos of neighbouring columns overlap in the back-to-back gaps and column 1's reaches outside the
+       core, so their union is 4.259 mm2, and the specified outline gives 53.8% by the union against 55% by the
+       sum.
+     - Minor
+     - Starting utilization counts the full 10 um halo of every macro, 14 x 0.3069 mm2, as the outline's
+       derivation in the limits does. The floorplan check uses the same count.
+     - floorplan check
+   * - R29
+     - rst_n is asynchronous, so the release can come at the fourth edge instead of the third.
+     - Minor
+     - The interface note already allows the one-cycle shift when rst_n rises within the recovery time of an edge.
+       The plan now refers to it.
+     - reset release check (the testbench releases rst_n away from the clock edge)

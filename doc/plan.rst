@@ -289,7 +289,8 @@ as the interface note describes.
 through one register copy for each unit that takes the reset (``u_reset_sync.region_copy[9:0]``, driving
 ``region_rst_n[9:0]``). Each copy is cleared asynchronously by the synchronized reset and set at the next rising
 edge, so assertion stays asynchronous all the way to the registers, and every control register is released at
-the third rising edge of clk_core after ``rst_n`` rises. The copies sit in the synchronizer's module, so no
+the third rising edge of clk_core after ``rst_n`` rises, or the fourth when ``rst_n`` rises within the recovery
+time of an edge (interface note, Reset). The copies sit in the synchronizer's module, so no
 unit's ports change.
 
 .. list-table::
@@ -451,13 +452,13 @@ the core for 55% at aspect 1.6 with the long edge north.
      - built, LANES = 2
    * - Cell area after synthesis
      - 1.25 mm2 (estimate)
-     - 1.149 mm2
+     - 1.156 mm2
    * - Free core area needed at 55%
      - 2.27 mm2
-     - 2.09 mm2
+     - 2.10 mm2
    * - Macros with 10 um halos
      - 4.30 mm2
-     - 4.14 mm2
+     - 4.30 mm2
    * - Macro row width
      - 3236 um
      - 3495.3 um
@@ -469,10 +470,114 @@ the core for 55% at aspect 1.6 with the long edge north.
      - 3512.1 x 2197.8 um
    * - Utilization of the free core at the floorplan
      - 55%
-     - 32.8%
+     - 34.7%
 
 At LANES = 2 the macro row binds the outline, as the design review foresaw: the core is the macro row's width at
 aspect 1.6, and 55% cannot be reached. The band above the 1426 um macro block is about 760 um tall.
+
+Outline at 55% starting utilization
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification's outline counts a 10 um halo round every macro. With 1,155,776 um2 of synthesized cells,
+55% needs 2.101 mm2 of free core, and the fourteen macros with their halos take 14 x 436.54 x 703.10 um
+= 4.297 mm2. The core is then 6.398 mm2, or 3199.8 x 2001.9 um at aspect 1.6, and the die with the present core
+margins is 3216.3 x 2012.8 um (6.47 mm2, against the 6.5 mm2 goal).
+
+Orientation. In R0 or MX the port-0 long edge carries 72 met4 pins on an irregular pitch of 4.4 to 6.8 um, and
+a met4 pin on the macro's edge is reached only by met4 from outside the footprint. A wire of 0.3 um beside a
+reserved track (0.3 um wide, 4.6 um apart) needs 0.6 um between centres. We swept the macro's x offset over the
+whole 4.6 um period (scripts/reserved_pin_access.py): at the best offset 15 of the 72 port-0 pins and 6 of the 35
+port-1 pins still fall within 0.6 um of a reserved track, so rows in R0 or MX cannot be wired without shapes on
+reserved tracks. Rotated, the met4 pins lie along a vertical edge, and one column phase keeps both edges of a
+column 1.16 um clear of the tracks. The macros therefore stay rotated.
+
+Width. A rotated macro is 683.10 um tall, so a column holds two (1426.2 um with the seam and the strip) and
+three would need 2049 um. Fourteen macros need seven columns, 2915.8 um, and at a core width of 3199.8 um the five
+channels and the two back-to-back gaps share 284 um. The back-to-back gaps carry no nets, so the channels' 450
+nets to the band (table above) share 261.4 um and fill 59% of the raw vertical tracks, twice the sizing fill. Global routing has shown that 30% works (runs/04 and runs/07,
+where the only overflow was at the channel mouths) and that 60% overflowed in every channel (runs/03).
+
+Band. Above the 1426 um macro block the band is 3200 x 566 um, 1.81 mm2 inside the halo, and the channels take only
+the interface registers, at most 1,274 of them and about 0.04 mm2. The band then carries 1.12 mm2 of cells, 1.21
+mm2 with the padding sites of every cell that has five or more signal pins, so it starts at 67% and ends near 77%
+once taps, repair and the clock tree are added. A final 68% has routed clean on sky130hd, and 74% has not.
+
+Each of the two limits alone stops the specified outline. We lay out three variants and judge each at placement
+and global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Variant
+     - Change
+     - What it tests
+   * - A
+     - Seven rotated columns at the specified outline. The channels share the width left by the columns in
+       proportion to their nets (``OUTLINE_MODE = utilization``), and global placement targets 85% density.
+     - Whether the channels and the band route at 59% channel fill and 67% band density.
+   * - B
+     - Rows of macros in R0 and MX at the specified outline, port-0 edges facing shared horizontal channels.
+     - Pin access against the reserved met4 tracks, decided at the floorplan by the offset sweep above.
+   * - C
+     - Seven rotated columns with the channels at the highest fill that variant A's global-route map supports,
+       and the outline from the channels at aspect 1.6.
+     - The smallest outline of this arrangement that routes, and its starting utilization.
+
+Macro placement is the same in variants A and C, and follows the data flow:
+
+- The four line-ring columns lie at the west, under the input stream pins, with the receiver and the window in
+  the band above them. Columns 1 and 2 face one channel with their port-0 edges, as do columns 3 and 4, and the
+  pairs stand back to back with their unused port-1 edges.
+- The diagonal-buffer column stands next, its port-0 edge facing the channel it shares with the first pool column,
+  so that the lanes and the blend above reach both.
+- The two output-pool columns lie at the east under the output pins, next to reorder control and the
+  transmitter. The pool uses both ports, so each pool column has a channel on both sides, and the last one
+  lies against the core's east edge.
+- In every column the two macros' port-0 short edges (clk0, csb0, web0, addr0[8:2]) face a 40 um seam, and a 20 um
+  strip under the lower macro takes the port-1 tie cells. Unused port-1 pins are tied by cells in the strip and
+  the back-to-back gaps, on met3 and met4 pins that the column phase keeps clear of the reserved tracks.
+- The lanes and the accumulator take the middle of the band, between the window and reorder control, so that
+  only the covariance bus and the lane results cross them.
+
+The power grid is the same in every variant. Met1 rails follow the rows. Met4 straps 1.6 um wide run north to
+south between reserved tracks, VPWR and VGND alternating every 27.6 um (six reserved-track pitches). Met5 straps
+1.6 um wide cross the band every 27.2 um, alternating likewise, and over each rotated macro a met5 strap lies on
+each of its met4 ring bars, which joins the macro's ring to the met4 straps. The feed points are where the
+chip's straps meet the block, at the ends of every second met5 and met4 strap on the block's edges. The drop is
+judged by sign-off at the workload's power and lies within the 3% that the specification gives each rail. The
+block's share of the chip's budget is its measured drop, which the integration notes state.
+
+Results
+^^^^^^^
+
+Each variant was judged at placement and global route (runs/08_outline_attempts.rst):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 70
+
+   * - Variant
+     - Outline
+     - Result
+   * - A
+     - 3216 x 2013 um, 6.47 mm2, 54.8%
+     - Global placement needed a density of 1.003 over the 1.80 mm2 left to it, and five rounds of global routing
+       left 19,630 tracks over capacity in the channels and 2,723 in the band.
+   * - B
+     - as A
+     - Stopped at the floorplan. At the best of 460 offsets 15 of 72 port-0 pins and 6 of 35 port-1 pins lie within
+       0.6 um of a reserved met4 track.
+   * - C
+     - 3383 x 2116 um, 7.16 mm2, 41.4%
+     - Channels at 40% of raw tracks, sized from variant A's channel load (1.26 tracks for each counted net, 80% of
+       the adjusted capacity). The global route stage ended 4,559 tracks over on 2,274 edges. Of the 4,602 over
+       after five rounds, 3,314 lay in the upper half of the channel between ring columns 3 and 4, where repair
+       buffers carry read data and write data between the channel's registers and the window.
+
+No variant that fits the specified outline routes, and the channels cannot shrink much below their present
+widths. The built block keeps the outline that the channels set at 30% fill, 3512.1 x 2197.8 um (7.72 mm2) at 34.7%
+starting utilization, and the die area goal and the 55% starting utilization stay open.
 
 Timing budgets
 ~~~~~~~~~~~~~~

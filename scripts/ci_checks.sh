@@ -32,6 +32,8 @@ step frame-rate-fails make test-rate
 step layout make ${CI_LAYOUT_TARGET:-eco}
 step early-signoff make early
 step floorplan-check make check-floorplan
+step outline-check make check-outline
+step outline-check-fails make test-outline-check
 step floorplan-check-fails make test-floorplan-check
 step equivalence make equiv
 step scan-shift make scan-sim
@@ -39,6 +41,8 @@ step scan-shift-fails make test-scan-sim
 step routed-timing make routed-timing
 step compliance make compliance
 step compliance-fails make test-compliance
+step abstract-check make check-abstract
+step abstract-check-fails make test-abstract-check
 
 echo
 if [ "$failed" -gt 0 ]; then

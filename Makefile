@@ -160,8 +160,10 @@ $(ROUTE).odb: $(BUILD)/route/inputs
 # ECO ON THE ROUTED DESIGN
 # Two rounds of routed repair with the kit's extraction rules, one in each mode: slew and setup in func mode, then
 # hold in shift mode, where the reset synchronizer's removal checks were short at sign-off.
+# The functional round also balances the routed clock tree to this skew.
+ECO_CLOCK_SKEW ?= 0.3
 $(BUILD)/eco_func/inputs: FORCE $(ROUTE).odb
-	$(call record_inputs,$(ROUTE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl flow/eco.tcl $(ROUTE_HOOKS) $(FUNC_SDC),)
+	$(call record_inputs,$(ROUTE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl flow/eco.tcl $(ROUTE_HOOKS) $(FUNC_SDC),ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW))
 
 $(BUILD)/eco_shift/inputs: FORCE $(ECO_FUNC).odb
 	$(call record_inputs,$(ECO_FUNC).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl flow/eco.tcl $(ROUTE_HOOKS) $(SHIFT_SDC),)
@@ -169,7 +171,7 @@ $(BUILD)/eco_shift/inputs: FORCE $(ECO_FUNC).odb
 eco: $(ECO_PORTS).odb
 $(ECO_FUNC).odb: $(BUILD)/eco_func/inputs
 	env $(FLOW_ENV) ROUTE_HOOKS=$(ROUTE_HOOKS) INPUT_DB=$(ROUTE).odb ECO_SDC=$(FUNC_SDC) ECO_RC_RULES=$(KIT_RC_MAX) \
-	  ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.02 OUTPUT_DB=$@ OUTPUT_DEF=$(ECO_FUNC).def OUTPUT_NETLIST=$(ECO_FUNC).v \
+	  ECO_SETUP_MARGIN=0.02 ECO_HOLD_MARGIN=0.02 ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW) OUTPUT_DB=$@ OUTPUT_DEF=$(ECO_FUNC).def OUTPUT_NETLIST=$(ECO_FUNC).v \
 	  OUTPUT_SPEF=$(ECO_FUNC).spef REPORT_DIR=$(BUILD)/eco_func/reports \
 	  $(PNR_COMMAND) flow/eco.tcl > $(BUILD)/eco_func/eco.log 2>&1 || { tail -30 $(BUILD)/eco_func/eco.log; exit 1; }
 	@grep '^eco:' $(BUILD)/eco_func/eco.log

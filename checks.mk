@@ -88,7 +88,8 @@ check:
 # CLOCK SKEW AND PORT REGISTERS
 # Both modes at both corners, on the final layout when it exists, else on the clock tree stage.
 SKEW_DEF ?= $(if $(wildcard $(FINAL_DIR)/$(TOP).def),$(FINAL_DIR)/$(TOP).def,$(CTS).def)
-SKEW_SPEF ?= $(if $(wildcard $(ROUTE).spef),$(if $(wildcard $(FINAL_DIR)/$(TOP).def),$(ROUTE).spef,),)
+# The final layout is the last ECO stage's, so its extraction goes with it; the route stage's misses the ECO's cells.
+SKEW_SPEF ?= $(if $(wildcard $(FINAL_DIR)/$(TOP).def),$(ECO_PORTS).spef,)
 
 skew: $(SKEW_DEF)
 	@mkdir -p $(BUILD)/skew

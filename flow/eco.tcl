@@ -53,6 +53,15 @@ global_route -end_incremental
 detailed_route_first [clock_trunk_nets [ord::get_db_block]] -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
 repair_routed_design $extraction_rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
+# CLOCK TREE BALANCE
+# The tree is built on placement estimates with 0.12 ns of skew, and routed it read 0.50 ns at the slow corner
+# against the 0.6 ns limit. Rebalanced on the routed wires with the kit's extraction rules it came to 0.29 ns; the
+# routed repair that follows mends the setup and hold that the moved arrivals cost.
+if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
+  repair_clock_tree -max_skew $::env(ECO_CLOCK_SKEW) -no_timing -rounds 3 -extract_args "-ext_model_file $extraction_rules"
+  repair_routed_design $extraction_rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
+
 # SCAN ENABLE SLEW AFTER THE ROUTED REPAIR
 # The routed repair times each mode under its case analysis, so its sizing and rerouting can leave the scan
 # enable tree over the slew limit unseen (69 pins at the slow corner after the first ECO). The tree is counted on
@@ -137,6 +146,20 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $::env(RE
 puts [format "eco: setup WNS %.3f ns, TNS %.1f ns at the slow corner" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 puts [format "eco: hold WNS %.3f ns, TNS %.1f ns at the fast corner" [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
 puts "eco: slew violations [sta::max_slew_violation_count] (before $slew_before)"
+
+# RECOVERY AND REMOVAL
+# The regional reset copies' release paths, at both corners.
+set reset_pins [get_pins -quiet -hierarchical -filter "lib_pin_name == RESET_B || lib_pin_name == SET_B"]
+foreach {corner kind} {slow max fast max slow min fast min} {
+  set paths [find_timing_paths -to $reset_pins -corner $corner -path_delay $kind -group_path_count 1]
+  set check [expr {$kind eq "max" ? "recovery" : "removal"}]
+  if {[llength $paths] == 0} {
+    puts "eco: $check at the $corner corner: no timed path to [llength $reset_pins] reset pins"
+  } else {
+    puts [format "eco: %s slack %.3f ns at the %s corner, %d reset pins" $check \
+      [get_property [lindex $paths 0] slack] $corner [llength $reset_pins]]
+  }
+}
 puts "eco: $drc_count router rule violations, $antenna_count antenna violations, $stray_count trunk nets with low wire, $unrouted unrouted nets"
 if {$drc_count > 0 || $antenna_count > 0 || $stray_count > 0 || $unrouted > 0} {
   error "eco: $drc_count rule, $antenna_count antenna, $stray_count trunk and $unrouted unrouted violations remain"

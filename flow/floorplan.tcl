@@ -315,15 +315,16 @@ create_blockage -region [list $core_x $core_y $core_x1 [expr {$lower_y - $halo}]
 
 # CHANNEL MOUTHS
 # The channels' nets turn east and west in the first rows above the macros, where global routing overflowed by a
-# track or two on up to 38 edges. A strip over each mouth, 40 um wider than the channel on both sides and 60 um
-# tall, is held to half density in global placement.
+# track or two on up to 38 edges, and with the regional reset copies on 23 edges up to 78 um above the macros. A
+# strip over each mouth, 40 um wider than the channel on both sides and 100 um tall, is held to 40% density in
+# global placement.
 set x $core_x
 for {set i 0} {$i < [llength $columns]} {incr i} {
   set x [expr {$x + $rotated_width}]
   set gap [lindex $gaps $i]
   if {$gap > 2 * $halo + 1} {
     create_blockage -region [list [expr {max($core_x, $x - 40.0)}] [expr {$block_top + $halo}] \
-      [expr {min($core_x1, $x + $gap + 40.0)}] [expr {$block_top + $halo + 60.0}]] -max_density 50
+      [expr {min($core_x1, $x + $gap + 40.0)}] [expr {$block_top + $halo + 100.0}]] -max_density 40
   }
   set x [expr {$x + $gap}]
 }

@@ -167,7 +167,8 @@ and then fixed in the plan. No requirement was eased. The last column names the 
        chip-select registers sit behind about 30 buffers on it, and recovery at the slow corner has little margin.
      - Minor
      - Fixed in the RTL. One register copy of the synchronized reset for each of the ten units that take the
-       reset, cleared asynchronously by it and set at the next edge, so each copy's net stays in its region. Every
+       reset and for each of the two lanes, cleared asynchronously by it and set at the next edge, so each copy's
+       net stays in its region. Every
        control register is released at the third rising edge of clk_core, assertion stays asynchronous, and test
        mode bypasses the copies.
      - the testbench's reset release check (third edge), recovery and removal slack at the slow and fast corners

@@ -286,8 +286,8 @@ There is one reset, ``rst_n``, and only control registers take it. A reset ends 
 as the interface note describes.
 
 ``edi_reset_sync`` releases the reset in two rising edges with its two-stage synchronizer, and distributes it
-through one register copy for each unit that takes the reset (``u_reset_sync.region_copy[9:0]``, driving
-``region_rst_n[9:0]``). Each copy is cleared asynchronously by the synchronized reset and set at the next rising
+through one register copy for each unit that takes the reset and one for each solver lane
+(``u_reset_sync.region_copy[11:0]``, driving ``region_rst_n[11:0]``). Each copy is cleared asynchronously by the synchronized reset and set at the next rising
 edge, so assertion stays asynchronous all the way to the registers, and every control register is released at
 the third rising edge of clk_core after ``rst_n`` rises, or the fourth when ``rst_n`` rises within the recovery
 time of an edge (interface note, Reset). The copies sit in the synchronizer's module, so no
@@ -316,8 +316,8 @@ unit's ports change.
      - ``u_cov_accum``
      - 12
    * - 5
-     - ``u_solve_dispatch`` with both lanes
-     - 24 + 2 x 88
+     - ``u_solve_dispatch``, without its lanes
+     - 24
    * - 6
      - ``u_blend``
      - 36
@@ -330,14 +330,18 @@ unit's ports change.
    * - 9
      - ``u_tx``
      - 7
+   * - 10, 11
+     - solver lanes 0 and 1 (``u_solve_dispatch.g_lane[i].u_lane``)
+     - 88 each
 
-We use ten copies because a single synchronized reset net reached all 807 reset pins from one flop. After layout
+We use twelve copies because a single synchronized reset net reached all 807 reset pins from one flop. After layout
 it crossed the band and the channels to the SRAM chip-select registers through about 30 buffers, and recovery at
 the slow corner had little margin. Each copy drives only its own unit, so placement pulls it into that unit's
 region and its net stays local. The synchronizer's output then has ten loads and a whole period to reach them.
 Two regions remain wide. The chip-select registers of the line ring and of the output pool sit in several
-channels each, so those two copies still reach across more than one macro column. The lanes are instanced inside
-the dispatcher and share its copy.
+channels each, so those two copies still reach across more than one macro column. The lanes first shared the
+dispatcher's copy, and its net then crossed from one lane to the other through 25 buffers, which left 0.218 ns of
+recovery at the slow corner. Each lane now has its own copy, brought in through a port of the dispatcher.
 
 In scan (``test_mode`` = 1) the synchronizer and the copies are bypassed, so the pin controls every register's
 reset directly. The copies are then cleared from the pin as well, and shifting a pattern through them resets

@@ -24,7 +24,7 @@ module angklung_edi
 );
 
   // CLOCK AND RESET
-  // One reset copy for each unit that takes the reset
+  // One reset copy for each unit that takes the reset, and one for each lane
   localparam int REGION_RX = 0;
   localparam int REGION_CONFIG = 1;
   localparam int REGION_LINE_BUFFER = 2;
@@ -35,7 +35,8 @@ module angklung_edi
   localparam int REGION_DIAG_BUFFER = 7;
   localparam int REGION_OUT_REORDER = 8;
   localparam int REGION_TX = 9;
-  localparam int REGIONS = 10;
+  localparam int REGION_LANE = 10;
+  localparam int REGIONS = REGION_LANE + edi_pkg::LANES;
 
   logic               clk;
   logic [REGIONS-1:0] region_rst_n;
@@ -270,6 +271,7 @@ module angklung_edi
   edi_solve_dispatch u_solve_dispatch (
     .clk              (clk),
     .rst_n            (region_rst_n[REGION_DISPATCH]),
+    .lane_rst_n       (region_rst_n[REGION_LANE +: edi_pkg::LANES]),
     .scan_en          (scan_en),
     .tick             (tick),
     .terms_valid      (terms_valid),

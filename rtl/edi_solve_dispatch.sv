@@ -2,6 +2,7 @@
 module edi_solve_dispatch (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic [edi_pkg::LANES-1:0] lane_rst_n,  // one reset copy for each lane
   input  logic                   scan_en,
   input  logic                   tick,
   input  logic                   terms_valid,
@@ -114,7 +115,7 @@ module edi_solve_dispatch (
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     edi_solver_lane u_lane (
       .clk        (clk),
-      .rst_n      (rst_n),
+      .rst_n      (lane_rst_n[lane]),
       .scan_en    (scan_en),
       .start      (start[lane]),
       .terms      (issue_terms),

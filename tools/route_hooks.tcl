@@ -23,3 +23,9 @@ proc repair_routed_design {extraction_rules setup_margin hold_margin} {
 proc estimate_with_rules {extraction_rules} {
   set_extraction_rules_file -flow $extraction_rules
 }
+
+# Evens out the routed clock tree to the given skew, rerouting and extracting with the given rules in each round;
+# rounds go by skew alone, and the routed repair afterwards restores the data paths.
+proc balance_routed_clock_tree {extraction_rules max_skew} {
+  repair_clock_tree -max_skew $max_skew -no_timing -rounds 3 -extract_args "-ext_model_file $extraction_rules"
+}

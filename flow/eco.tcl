@@ -58,7 +58,7 @@ repair_routed_design $extraction_rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_
 # against the 0.6 ns limit. Rebalanced on the routed wires with the kit's extraction rules it came to 0.29 ns; the
 # routed repair that follows mends the setup and hold that the moved arrivals cost.
 if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
-  repair_clock_tree -max_skew $::env(ECO_CLOCK_SKEW) -no_timing -rounds 3 -extract_args "-ext_model_file $extraction_rules"
+  balance_routed_clock_tree $extraction_rules $::env(ECO_CLOCK_SKEW)
   repair_routed_design $extraction_rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 }
 

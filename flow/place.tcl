@@ -106,6 +106,49 @@ dict for {name points} $targets {
 }
 puts "place: [llength $held] SRAM interface registers held beside their pins of [dict size $targets] found"
 
+# COLUMN-HALF SELECT
+# The read data registers of a column's two macros meet in one gate, which the channel widths assume stands in
+# the channel. Left to the placer it went to the band, so both halves ran up the channel, and the upper half of
+# the channel between ring columns 3 and 4 overflowed. Each such gate is held beside the upper macro's register.
+set read_registers {}
+foreach inst $held {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D" && [$iterm getNet] ne "NULL"} {
+      foreach source [[$iterm getNet] getITerms] {
+        if {[$source isOutputSignal] && [[[$source getInst] getMaster] isBlock]} {
+          dict set read_registers [$inst getName] [[$source getInst] getName]
+        }
+      }
+    }
+  }
+}
+set select_gates {}
+dict for {name macro} $read_registers {
+  foreach iterm [[$block findInst $name] getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      set gate [$load getInst]
+      if {[$load isInputSignal] && ![is_register $gate] && ![is_buffer $gate] && ![[$gate getMaster] isBlock]} {
+        dict set select_gates [$gate getName] $name $macro
+      }
+    }
+  }
+}
+set held_selects 0
+dict for {gate registers} $select_gates {
+  if {[llength [lsort -unique [dict values $registers]]] != 2} continue
+  set places [lmap register [dict keys $registers] {[$block findInst $register] getLocation}]
+  set xs [lmap place $places {lindex $place 0}]
+  if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 100 * [$block getDbUnitsPerMicron]} continue
+  lassign [lindex [lsort -integer -decreasing -index 1 $places] 0] x y
+  set inst [$block findInst $gate]
+  $inst setLocation $x [expr {$y + 4 * [$block getDbUnitsPerMicron]}]
+  $inst setPlacementStatus FIRM
+  lappend held $inst
+  incr held_selects
+}
+puts "place: $held_selects column-half select gates held beside the upper macro's read register"
+
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1

@@ -218,26 +218,78 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 
 # SIGN-OFF
 # Rebuilds every stage from the committed sources, runs the project's own checks, then the sign-off command.
+# The project's own checks, then the complete sign-off run, which runs even when a check fails.
+PROJECT_CHECKS := compliance test-compliance skew scan-sim test-scan-sim equiv xcheck xcheck-netlist rate test-rate \
+  check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check routed-timing
 signoff: gds views
-	$(MAKE) compliance test-compliance skew scan-sim test-scan-sim equiv xcheck xcheck-netlist check-floorplan
-	signoff run signoff/$(TOP).toml
+	@status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=1; \
+	signoff run signoff/$(TOP).toml -j 6 --record --out $(BUILD)/signoff/complete || status=1; exit $$status
 
 # HAND-OFF VIEWS
-# One corner a session, from constraints without the driving cell, which would count the slow library's buffer
-# into every arc of the model.
-views: $(FINAL).gds
-	@mkdir -p $(BUILD)/views
-	sed '/set_driving_cell/d' $(FUNC_SDC) > $(BUILD)/views/func_views.sdc
-	cp $(ECO_PORTS).spef $(FINAL).spef
-	cp $(FUNC_SDC) $(FINAL)_func.sdc
-	cp $(SHIFT_SDC) $(FINAL)_shift.sdc
-	env $(FLOW_ENV) VIEW_LIB=$(SLOW_LIB) VIEW_SDC=$(BUILD)/views/func_views.sdc VIEW_CORNER=ss_100C_1v60 \
-	  INPUT_DB=$(FINAL).odb INPUT_SPEF=$(FINAL).spef OUTPUT_LIB=$(FINAL)_ss_100C_1v60.lib OUTPUT_LEF=$(FINAL).lef \
-	  $(PNR_COMMAND) flow/views.tcl > $(BUILD)/views/slow.log 2>&1 || { tail -20 $(BUILD)/views/slow.log; exit 1; }
-	env $(FLOW_ENV) VIEW_LIB=$(FAST_LIB) VIEW_SDC=$(BUILD)/views/func_views.sdc VIEW_CORNER=ff_n40C_1v95 \
-	  INPUT_DB=$(FINAL).odb INPUT_SPEF=$(FINAL).spef OUTPUT_LIB=$(FINAL)_ff_n40C_1v95.lib OUTPUT_LEF= \
-	  $(PNR_COMMAND) flow/views.tcl > $(BUILD)/views/fast.log 2>&1 || { tail -20 $(BUILD)/views/fast.log; exit 1; }
-	@ls -l $(FINAL).lef $(FINAL)_ss_100C_1v60.lib $(FINAL)_ff_n40C_1v95.lib $(FINAL).spef $(FINAL).v
+# Built from the final database (VIEWS_FROM) into VIEWS_DIR. A timing model takes one mode and corner a session,
+# on that corner's parasitics, and constraints without the driving cell, which would count the slow library's
+# buffer into every arc. The hand-off constraints of a mode take its mean clock arrivals at the slow and fast
+# corners from those sessions.
+VIEWS_FROM ?= $(FINAL)
+VIEWS_DIR ?= $(BUILD)/views
+VIEW := $(VIEWS_DIR)/$(TOP)
+VIEW_WORK := $(VIEWS_DIR)/work
+KIT_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+VIEW_CORNERS := ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+VIEW_LIB.ss_100C_1v60 := $(SLOW_LIB)
+VIEW_LIB.ff_n40C_1v95 := $(FAST_LIB)
+VIEW_LIB.tt_025C_1v80 := $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+VIEW_RC.ss_100C_1v60 := max
+VIEW_RC.ff_n40C_1v95 := min
+VIEW_RC.tt_025C_1v80 := nom
+VIEW_FILES := $(VIEW).lef $(VIEW).v $(VIEW)_power.v $(VIEW)_func.sdc $(VIEW)_shift.sdc \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEW)_$(corner).spef $(VIEW)_func_$(corner).lib) \
+  $(VIEW)_shift_ss_100C_1v60.lib $(VIEW)_shift_ff_n40C_1v95.lib
+VIEW_ARRIVALS := $(foreach corner,$(VIEW_CORNERS),$(VIEW_WORK)/func_$(corner).arrival) \
+  $(VIEW_WORK)/shift_ss_100C_1v60.arrival $(VIEW_WORK)/shift_ff_n40C_1v95.arrival
+VIEW_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SRAM_LIB=$(SRAM_LIB) \
+  INPUT_DB=$(VIEWS_FROM).odb
+
+views: $(VIEW_FILES) $(VIEW_ARRIVALS)
+	@ls -l $(VIEWS_FROM).gds $(VIEW_FILES)
+	@for file in $(VIEW_ARRIVALS); do \
+	  echo "clock arrival $$(basename $$file .arrival), mean, early, late: $$(cat $$file) ns"; done
+
+# The final database is written with the GDS.
+$(FINAL).odb: $(FINAL).gds ;
+
+$(VIEW).lef $(VIEW).v $(VIEW)_power.v &: $(VIEWS_FROM).odb $(SRAM_LEF) flow/views.tcl
+	@mkdir -p $(VIEW_WORK)
+	env $(VIEW_ENV) OUTPUT_LEF=$(VIEW).lef OUTPUT_NETLIST=$(VIEW).v OUTPUT_POWER_NETLIST=$(VIEW)_power.v \
+	  $(PNR_COMMAND) flow/views.tcl > $(VIEW_WORK)/abstract.log 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	@grep '^views:' $(VIEW_WORK)/abstract.log
+
+$(VIEW_WORK)/%.sdc: constraints/%.sdc
+	@mkdir -p $(VIEW_WORK)
+	sed '/set_driving_cell/d' $< > $@
+.SECONDARY: $(VIEW_WORK)/func.sdc $(VIEW_WORK)/shift.sdc
+
+# Parasitics come from OpenROAD on the final DEF, as sign-off extracts them.
+$(VIEW)_%.spef: $(VIEWS_FROM).odb $(SRAM_LEF) flow/views.tcl
+	@mkdir -p $(VIEW_WORK)
+	env $(VIEW_ENV) INPUT_DEF=$(VIEWS_FROM).def VIEW_RC_RULES=$(KIT_RC).$(VIEW_RC.$*).calibre OUTPUT_SPEF=$@ \
+	  openroad -exit -no_splash flow/views.tcl > $(VIEW_WORK)/spef_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_WORK)/spef_$*.log; exit 1; }
+
+$(VIEW)_func_%.lib $(VIEW_WORK)/func_%.arrival: $(VIEW)_%.spef $(VIEW_WORK)/func.sdc $(SRAM_LIB)
+	env $(VIEW_ENV) VIEW_MODE=func VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB.$*) VIEW_SDC=$(VIEW_WORK)/func.sdc \
+	  INPUT_SPEF=$(VIEW)_$*.spef OUTPUT_LIB=$(VIEW)_func_$*.lib OUTPUT_ARRIVAL=$(VIEW_WORK)/func_$*.arrival \
+	  $(PNR_COMMAND) flow/views.tcl > $(VIEW_WORK)/func_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/func_$*.log; exit 1; }
+	@grep '^views:' $(VIEW_WORK)/func_$*.log
+
+$(VIEW)_shift_%.lib $(VIEW_WORK)/shift_%.arrival: $(VIEW)_%.spef $(VIEW_WORK)/shift.sdc $(SRAM_LIB)
+	env $(VIEW_ENV) VIEW_MODE=shift VIEW_CORNER=$* VIEW_LIB=$(VIEW_LIB.$*) VIEW_SDC=$(VIEW_WORK)/shift.sdc \
+	  INPUT_SPEF=$(VIEW)_$*.spef OUTPUT_LIB=$(VIEW)_shift_$*.lib OUTPUT_ARRIVAL=$(VIEW_WORK)/shift_$*.arrival \
+	  $(PNR_COMMAND) flow/views.tcl > $(VIEW_WORK)/shift_$*.log 2>&1 || { tail -20 $(VIEW_WORK)/shift_$*.log; exit 1; }
+	@grep '^views:' $(VIEW_WORK)/shift_$*.log
+
+$(VIEW)_%.sdc: constraints/%.sdc $(VIEW_WORK)/%_ss_100C_1v60.arrival $(VIEW_WORK)/%_ff_n40C_1v95.arrival flow/views.tcl
+	env VIEW_SDC=$< VIEW_SLOW_ARRIVAL=$(word 2,$^) VIEW_FAST_ARRIVAL=$(word 3,$^) OUTPUT_SDC=$@ tclsh flow/views.tcl
 
 # ROUTED TIMING
 # Negative slack after routing fails the landing unless signoff/pending lists the slack check.

@@ -10,7 +10,8 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(NETLIST))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist scan-sim test-scan-sim equiv test-compliance check
+.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist scan-sim test-scan-sim equiv test-compliance \
+  check-abstract test-abstract-check check
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
 $(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -80,6 +81,28 @@ test-compliance: $(ROUTE).odb
 	  echo "test-compliance: FAIL, a planted reserved-track wire passed"; exit 1; fi
 	@grep 'reserved_track\|COMPLIANCE' $(BUILD)/compliance_planted/report.txt | tail -3
 	@echo "test-compliance: PASS, the planted wire failed as it must"
+
+# RESERVED TRACKS IN THE ABSTRACT
+# The abstract's met4 shapes against the compliance report's reserved tracks and SRAM footprints, taken from the
+# routed design that the abstract was written from.
+ABSTRACT_CHECK_ENV = COMPLIANCE_LEFS="$(NETLIST_LEFS)" COMPLIANCE_DEF=$(VIEWS_FROM).def
+
+check-abstract: $(VIEW).lef
+	@env $(ABSTRACT_CHECK_ENV) ABSTRACT_LEF=$(VIEW).lef openroad -exit -no_splash scripts/check_abstract_tracks.tcl \
+	  > $(VIEW_WORK)/abstract_check.log 2>&1; status=$$?; \
+	  grep -E '^abstract|TRACK CHECK|reserved_track:' $(VIEW_WORK)/abstract_check.log | tail -6; exit $$status
+
+# The check must fail on an abstract with a met4 obstruction planted on the tenth reserved track at the south edge,
+# below every SRAM, and name that obstruction.
+test-abstract-check: $(VIEW).lef
+	awk '{print} /^  OBS$$/ {print "    LAYER met4 ;"; print "     RECT  41.710 1.000 42.010 3.000 ;"}' $(VIEW).lef \
+	  > $(VIEW_WORK)/planted.lef
+	@if env $(ABSTRACT_CHECK_ENV) ABSTRACT_LEF=$(VIEW_WORK)/planted.lef openroad -exit -no_splash \
+	  scripts/check_abstract_tracks.tcl > $(VIEW_WORK)/planted_check.log 2>&1; then \
+	  echo "test-abstract-check: FAIL, a planted obstruction on a reserved track passed"; exit 1; fi
+	@grep 'obstruction on the track at x = 41.86 um' $(VIEW_WORK)/planted_check.log \
+	  || { echo "test-abstract-check: FAIL, the check failed without naming the planted obstruction"; exit 1; }
+	@echo "test-abstract-check: PASS, the planted obstruction failed as it must"
 
 # LANDING CHECKS
 check:

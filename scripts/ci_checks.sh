@@ -41,8 +41,6 @@ step scan-shift-fails make test-scan-sim
 step routed-timing make routed-timing
 step compliance make compliance
 step compliance-fails make test-compliance
-step abstract-check make check-abstract
-step abstract-check-fails make test-abstract-check
 
 echo
 if [ "$failed" -gt 0 ]; then

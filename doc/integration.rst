@@ -1,90 +1,272 @@
 Angklung-EDI integration notes
 ==============================
 
-Angklung-EDI is delivered as one hard block with its own power grid. These notes are for the chip team that
-places it between the video input pipeline and the panel path. The port list, registers and stream rules are in
-the interface note; the figures quoted below come from the runs listed in the README.
+Angklung-EDI is delivered as one hard block with its own power grid, placed between the video input pipeline and
+the panel path. These notes are for the chip team. The port list, registers and stream rules are in the interface
+note. Every figure below names the run it comes from, and figures that rest on the typical-only SRAM view are
+marked as estimates. Figures that follow from the block's outline are collected in one table at the end, since
+the floorplan is being redone.
 
 Views
 -----
 
-``make gds`` and ``make views`` write the hand-off views under ``build/final/``:
+``make views`` builds every view from the final database (``build/final/angklung_edi.odb``, written by
+``make gds`` with the GDS) into ``build/views/``. ``VIEWS_FROM`` names another database and ``VIEWS_DIR`` another
+folder. Nothing built is committed.
 
 .. list-table::
    :header-rows: 1
+   :widths: 18 42 40
 
-   * - view
-     - file
+   * - View
+     - File
+     - Notes
    * - layout
-     - ``angklung_edi.gds`` (kit cells and SRAMs merged)
+     - ``build/final/angklung_edi.gds``
+     - kit cells and SRAMs merged
    * - abstract
      - ``angklung_edi.lef``
-   * - timing
-     - ``angklung_edi_ss_100C_1v60.lib``, ``angklung_edi_ff_n40C_1v95.lib``
-   * - netlist
-     - ``angklung_edi.v`` (with scan)
+     - see below
+   * - timing, func
+     - ``angklung_edi_func_ss_100C_1v60.lib``, ``angklung_edi_func_ff_n40C_1v95.lib``,
+       ``angklung_edi_func_tt_025C_1v80.lib``
+     - the typical model is for power analysis and holds timing only
+   * - timing, shift
+     - ``angklung_edi_shift_ss_100C_1v60.lib``, ``angklung_edi_shift_ff_n40C_1v95.lib``
+     -
    * - parasitics
-     - ``angklung_edi.spef``
+     - ``angklung_edi_ss_100C_1v60.spef``, ``angklung_edi_ff_n40C_1v95.spef``, ``angklung_edi_tt_025C_1v80.spef``
+     - maximum, minimum and nominal RC
+   * - netlist
+     - ``angklung_edi.v``, ``angklung_edi_power.v``
+     - without and with supply pins, fill and tap cells included
    * - constraints
-     - ``constraints/func.sdc`` and ``constraints/shift.sdc``
+     - ``angklung_edi_func.sdc``, ``angklung_edi_shift.sdc``
+     - ports, clocks and library cells only
 
-The timing views are written one corner per session from constraints without the driving-cell lines, so that
-the slow clock-to-output does not leak into the fast view.
+Each timing model is written in a session of its own, with one corner loaded, because with several corners the
+fast model takes the slow clock-to-output. The sessions read the mode's constraints without the driving cell,
+which would count the slow library's buffer into every arc. The parasitics are extracted as sign-off extracts
+them, by OpenROAD from the final DEF with the kit's calibre rules and contact resistances, at maximum RC for the
+slow corner, minimum for the fast one and nominal for the typical one.
 
-Placement in the chip
----------------------
+The setup and hold arcs of the models carry the block's own 5% derates, since a chip's cell-delay derate does
+not reach constraint arcs. The clock-to-output arcs carry none, and the chip's own 5% cell derate then gives the
+block's derated figure. The run record of the hand-off views (runs/09_handoff_views.rst) compares the slow
+model with routed timing at the stream ports: the constraint arcs agree to the picosecond, and the
+clock-to-output arcs within 7 ps once the chip's derate is applied.
 
-The block is a rectangle of about 1.6:1 with its long edge north. Both streams leave on the north edge in the
-neighbour's order (``flow/pin_order.txt``, west to east: input tdata LSB to MSB, tuser, tlast, tvalid, tready,
-then the output stream in the same order). Clock, reset, test and scan pins are on the west edge. Keep the
-input-stream neighbour over the west half of the north edge and the output-stream neighbour over the east half.
+The constraints of each mode are the block's own, read by ports alone. The block's port budgets count from the
+clock pin of the register nearest the mean clock arrival, which its flow names through a helper script. In the
+hand-off files that register's arrival is added to each port delay as a number, the slow corner's to the ``-max``
+delays and the fast corner's to the ``-min`` delays, so each delay counts from the edge at the block's clock pin.
+An output delay takes the arrival with a minus sign, and a negative output delay is expected. The inputs then
+time as in the block's sign-off. The outputs come out up to 0.34 ns more pessimistic, because a delay at a port
+cannot take the clock reconvergence credit that the flow's reference register gets.
 
-Signals use met1 to met4 inside the block. One met4 track in five (x = 0.46 um + k * 4.6 um from the block
-origin) is left free outside the SRAM footprints for the chip's own routing, power included.
+Abstract
+~~~~~~~~
 
-Clocks and budgets
-------------------
+The abstract has the signal pins as placed on the north and west edges. The supply pins are where the chip's
+straps meet the block, the last 2 um of each met5 strap on the west and east edges and of each met4 strap on the
+north and south edges. The chip's straps must run into the block's margin to reach them on their own layer, since
+no layer lies above met5. Li1 to met3 are obstructed over the whole die. On met4 and met5 the obstructions are
+the block's own shapes, and each SRAM footprint is obstructed whole on met4. The reserved tracks are therefore
+open outside the SRAMs.
+
+``make check-abstract`` holds the abstract's met4 shapes to the reserved tracks and SRAM footprints of the
+compliance report (``scripts/check_abstract_tracks.tcl``, which runs the report's own definition on the routed
+design). ``make test-abstract-check`` plants one met4 obstruction on a reserved track and must see the check
+fail. Both run in CI.
+
+Ports and budgets
+-----------------
 
 .. list-table::
    :header-rows: 1
+   :widths: 30 8 10 26 26
 
-   * - clock
-     - port
-     - period
-     - mode
-   * - clk_core
-     - clk_core
-     - 8.928 ns
-     - func (test_mode = 0)
-   * - scan_clk
-     - scan_clk
-     - 40 ns
-     - shift (test_mode = 1, scan_en = 1)
+   * - Ports
+     - Dir
+     - Edge
+     - func (clk_core, 8.928 ns)
+     - shift (scan_clk, 40 ns)
+   * - ``s_axis_tdata[31:0]``, ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid``, ``m_axis_tready``
+     - in
+     - north
+     - max 3.6 ns, min 0 ns
+     - max 10 ns, min 0 ns
+   * - ``m_axis_tdata[31:0]``, ``m_axis_tuser``, ``m_axis_tlast``, ``m_axis_tvalid``, ``s_axis_tready``
+     - out
+     - north
+     - max 4.0 ns, min 0 ns
+     - max 10 ns, min 0 ns
+   * - ``scan_in[15:0]``, ``scan_en``, ``test_mode``
+     - in
+     - west
+     - max 3.6 ns, min 0 ns (held by case analysis)
+     - max 10 ns, min 0 ns
+   * - ``scan_out[15:0]``
+     - out
+     - west
+     - max 4.0 ns, min 0 ns
+     - max 10 ns, min 0 ns
+   * - ``rst_n``
+     - in
+     - west
+     - asynchronous, 4.464 ns at most to the synchronizer, no hold check
+     - max 10 ns, min 0 ns
+   * - ``clk_core``, ``scan_clk``
+     - in
+     - west
+     - clock
+     - clock
 
-Port budgets count from the mean clock arrival at the block's registers: inputs may arrive up to 3.6 ns and
-outputs are needed up to 4.0 ns after it, with 0 ns minimum delays, driven by a buf_2 and loaded with 20 fF.
-The block's clock latency is large (about 6 ns at the slow corner) because each solver lane's clock gate feeds
-several thousand flops across the die; the chip's tree must balance the neighbours' registers to the block's
-mean arrival, which the timing views carry.
+Budgets count from the mean clock arrival at the block's registers. An input may arrive up to the maximum after
+it, and an output is needed by the maximum before the next one. The block assumes a ``sky130_fd_sc_hd__buf_2``
+driving each input and 20 fF on each output (``constraints/func.sdc`` and ``constraints/shift.sdc``). Every
+stream input goes into a register and every stream output comes from one, except ``m_axis_tready``. It drives the
+load enable of the output register and its skid stage without a register of its own, because AXI4-Stream allows
+neither a repeated beat nor a dropped tvalid, so its input budget is the tightest at the boundary.
 
-m_axis_tready goes straight to the output register's load enable without a register of its own (AXI4-Stream
-allows neither a repeated beat nor a dropped tvalid), so its input budget is the tightest path at the boundary.
+The pin-order file ``flow/pin_order.txt`` is a hand-off item. It lists every pin with its edge in order of
+increasing coordinate: on the north edge west to east, ``s_axis_tdata[0]`` to ``[31]``, tuser, tlast, tvalid,
+tready, then the output stream in the same order, and on the west edge the clock, reset, test and scan pins from
+south to north. The neighbour's pins must follow the same order. The input stream's pins sit over the west half of
+the north edge and the output stream's over the east half, so each neighbour belongs on its side.
+``make check-floorplan``
+(``scripts/check_floorplan.tcl``) holds the placed design to the file, and the routed design keeps the pins that
+placement gave it.
 
-Reset and test
---------------
+Reserved tracks
+---------------
 
-rst_n is asynchronous, active low, and is released through a two-flop synchronizer in the block. In test mode the
-synchronizer is bypassed and rst_n must be held high while the chains shift. Scan has 16 chains of equal length
-(within one flop) from scan_in[i] to scan_out[i], one test clock, and no lockup latches; scan_en also opens
-every clock gate.
+One met4 track in five is left to the chip outside the SRAM footprints. The tracks lie at x = 0.46 um + k x 4.6 um
+from the block's origin, are 0.3 um wide and run the whole height of the die. No block shape lies on them, power
+included, and the block's met4 straps stand between them. The compliance report (``make compliance``) checks the
+routed design and the abstract check above checks the LEF. Over an SRAM the tracks belong to the macro.
 
 Power
 -----
 
-VPWR and VGND are on met4 straps and met5 straps across the whole block; the SRAMs take 1.8 V on the same nets.
-The chip's straps must meet the block on all four edges: its met5 straps at every second met5 strap end on the
-west and east edges, and its met4 straps at every second met4 strap end on the north and south edges. Fed from
-the west and east edges alone, the middle of the lower SRAM row dropped 4.4%. Fed on all four edges, the block's
-own static drop is 1.99% (35.9 mV) with each SRAM at 6 mW, at the workload's activity. The specification's
-limit of 3% per rail is shared between the levels, since their drops add, so the chip's grid must hold its own
-drop at the block edges to 1% or less.
+VPWR and VGND run on met4 straps north to south and met5 straps west to east over the whole block, and the SRAMs
+take 1.8 V on the same nets. The chip's met5 straps must meet the block's met5 strap ends on the west and east
+edges, and its met4 straps the met4 strap ends on the north and south edges, at the supply pins of the abstract.
+
+The specification allows 3% static drop per rail across both levels together, since their drops add. Sign-off
+fed the block at every second strap end on all four edges and measured 2.01% on VPWR and 1.95% on VGND with each
+SRAM at 6 mW, at the workload's activity (final layout, partial runs in runs/07_status_snapshot_and_layout.rst).
+That is 36.2 mV and 35.1 mV of 1.8 V. The chip's grid must therefore hold its own drop at the block's supply
+pins to 0.99% on VPWR and 1.05% on VGND, and feed at least those strap ends. Fed from the west and east edges
+alone, the middle of the lower SRAM row dropped 4.4% (runs/05_signoff.rst). The drop figures rest on the SRAMs'
+typical view and the 6 mW assumption, so they are estimates.
+
+The block takes 372.3 mW on the workload at tt_025C_1v80 (final layout, runs/07_status_snapshot_and_layout.rst).
+The SRAMs' share of it comes from their typical view, so the figure is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 14 58
+
+   * - Clock
+     - Port
+     - Period
+     - Mode
+   * - clk_core
+     - ``clk_core``
+     - 8.928 ns
+     - func (``test_mode`` = 0, ``scan_en`` = 0)
+   * - scan_clk
+     - ``scan_clk``
+     - 40 ns
+     - shift (``test_mode`` = 1, ``scan_en`` = 1), asynchronous to clk_core
+
+Both clocks pass the mux at the block's clock root and one tree. The insertion delay is large because each solver
+lane's clock gate feeds several thousand flops across the die. For chip-level balancing, the neighbours' port
+registers should be clocked at the block's mean arrival, that is the edge at the block's clock pin plus the
+insertion delay in the table at the end. The timing models carry the insertion delay in their arcs.
+
+``scripts/clock_skew.tcl`` (``make skew``) reports the skew over all registers and SRAM clock pins and the spread
+of the stream port registers about the mean, in both modes and at both corners. On the final layout with the
+hand-off parasitics, the skew is 0.528 ns at the slow corner and 0.223 ns at the fast one, against the
+specification's 0.6 ns, and the port registers lie within 0.164 ns of the mean (runs/09_handoff_views.rst).
+
+Reset and test
+--------------
+
+``rst_n`` is active low. It asserts asynchronously and is released through a two-stage synchronizer on
+clk_core. While it is low, and until the release has passed the synchronizer, ``s_axis_tready`` and
+``m_axis_tvalid`` are 0. With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts on the flops
+directly, so it must be held high while the chains shift. In functional use ``test_mode`` and ``scan_en`` are
+tied to 0 and ``scan_out`` is 0.
+
+Capture (``test_mode`` = 1, ``scan_en`` = 0) clocks the functional paths from scan_clk, at 40 ns against their
+8.928 ns, and has no constraint set of its own.
+
+Scan chains
+-----------
+
+Every register is on one of 16 chains, from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 6 hold 1,461 flops
+and chains 7 to 15 hold 1,460, 23,367 in all, as ``scripts/scan_chains.py`` counts them in the final netlist. The
+chains shift on scan_clk at 25 MHz with ``test_mode`` and ``scan_en`` at 1, which also opens every clock gate.
+There is one test clock and no lockup latch, and no chain ends on the reset synchronizer's first stage.
+``make scan-sim`` shifts a pattern through every chain of the netlist.
+
+Estimates
+---------
+
+The SRAMs have a typical Liberty view only. These figures rest on it and are estimates:
+
+- the timing of every path into or out of an SRAM, which the constraints derate from typical by the kit's
+  corner ratios, and with it the internal minimum period that the timing models state;
+- the power on the workload;
+- the static drop, which also takes each SRAM at 6 mW.
+
+The stream port paths of the models touch no SRAM.
+
+Figures that follow the outline
+-------------------------------
+
+These come from the layout of run 07 (runs/07_status_snapshot_and_layout.rst) and from the hand-off views made
+on it (runs/09_handoff_views.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - Figure
+     - Value
+     - Record
+   * - die, core
+     - 3512.1 x 2197.8 um, 3495.5 x 2186.9 um
+     - run 07
+   * - reserved met4 tracks
+     - 764
+     - run 07
+   * - north and west signal pins
+     - 72 north at 9.2 um pitch, 37 west at 6.8 um pitch
+     - run 07
+   * - supply pins in the abstract
+     - VPWR at both ends of 20 met5 and 64 met4 straps, VGND of 20 and 63
+     - hand-off views
+   * - static drop, VPWR and VGND
+     - 2.01% and 1.95% (estimate)
+     - run 07
+   * - power on the workload
+     - 372.3 mW (estimate)
+     - run 07
+   * - mean clock arrival at the registers, func
+     - 6.050 ns slow, 2.227 ns fast, 3.349 ns typical
+     - hand-off views
+   * - mean clock arrival at the registers, shift
+     - 6.015 ns slow, 2.209 ns fast
+     - hand-off views
+   * - skew, slow and fast corner
+     - 0.528 ns and 0.223 ns
+     - hand-off views
+   * - stream port registers from the mean
+     - 0.164 ns
+     - hand-off views

@@ -474,7 +474,7 @@ the core for 55% at aspect 1.6 with the long edge north.
      - 3512.1 x 2197.8 um
    * - Utilization of the free core at the floorplan
      - 55%
-     - 34.7%
+     - 34.5%
 
 At LANES = 2 the macro row binds the outline, as the design review foresaw: the core is the macro row's width at
 aspect 1.6, and 55% cannot be reached. The band above the 1426 um macro block is about 760 um tall.
@@ -580,7 +580,7 @@ Each variant was judged at placement and global route (runs/08_outline_attempts.
        buffers carry read data and write data between the channel's registers and the window.
 
 No variant that fits the specified outline routes, and the channels cannot shrink much below their present
-widths. The built block keeps the outline that the channels set at 30% fill, 3512.1 x 2197.8 um (7.72 mm2) at 34.7%
+widths. The built block keeps the outline that the channels set at 30% fill, 3512.1 x 2197.8 um (7.72 mm2) at 34.5%
 starting utilization, and the die area goal and the 55% starting utilization stay open.
 
 Timing budgets

@@ -2,7 +2,7 @@ Outline at 55% starting utilization
 ===================================
 
 The limits now hold the die to 6.5 mm2, which is the outline at the specified 55% starting utilization. The built
-layout is 3512.1 x 2197.8 um (7.72 mm2) at 34.7%, because the seven rotated macro columns and their channels set
+layout is 3512.1 x 2197.8 um (7.72 mm2) at 34.5%, because the seven rotated macro columns and their channels set
 its width. We laid out three variants on the flow of c74c840 with the RTL of 35530f1 and judged each at placement
 and global route. The plan's section "Outline at 55% starting utilization" derives the figures; review rows R23
 to R28 cover its faults.
@@ -98,6 +98,6 @@ Result
 
 No variant at the specified outline routes, and C shows that the present channel widths are near the least that
 routes. We keep the present outline. The die area goal (7.72 against 6.5 mm2) and the starting utilization
-(34.7% against 55%) stay open in signoff/pending.
+(34.5% against 55%) stay open in signoff/pending.
 
 Not done: variants A and C were not routed in detail, and their timing was read only at placement and the tree.

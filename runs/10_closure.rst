@@ -109,6 +109,26 @@ to 22 single-track edges at the channel mouths and under the input pins, which d
 
 The stage's limit was raised from 20 to 30 such edges accordingly.
 
+Complete sign-off run on b2
+---------------------------
+
+A complete run with ``--record`` on b2 (flow of ef09c93, ten reset copies) took 6,991 s to its last check, DRC:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 6991 s
+   PASS  lvs          10 of 10 items passed, 3715 s
+   OPEN  goals        1 of 2 items passed, 0 s
+           fail die_area_um2: 7.7188e+06 (at most 6.5e+06) [open: ...]
+   SIGNOFF OPEN angklung_edi (not signed off): 28 passed; open: goals; not applicable: lock, frozen, rebuilt, levels, record
+
+Its figures: setup slack +0.163 ns, hold +0.075 ns, 369.8 mW on the workload, 112,910 synthesized cells. The lock
+check was not applicable because the run was made in a clone outside the project's usual place. Its mutant draw
+had four survivors: 91, 94 and 106 as before, and 15, which inverts ``rst_n`` in the test-mode arm of the
+synchronized reset. In test mode the copies' outputs are bypassed, so that arm only sets the copies' own state,
+which no port shows until test_mode falls; the interface note requires a reset after test_mode changes, and a
+reset clears the copies. We judge it equivalent under the specification, by reasoning only.
+
 Not done
 --------
 

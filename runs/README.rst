@@ -170,3 +170,43 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 1,596,600 (cells)
      - 07_status_snapshot_and_layout.rst
+   * - outline variant A, specified outline (6.47 mm2)
+     - c74c840
+     - global route, stopped
+     - +0.035 (tree)
+     - 0
+     - +0.100 (tree)
+     - 19,630 in the channels after five rounds
+     - n/a
+     - n/a
+     - 08_outline_attempts.rst
+   * - outline variant C, channels at 40% (7.16 mm2)
+     - c74c840
+     - global route
+     - +0.003 (tree)
+     - 0
+     - +0.100 (tree)
+     - 4,559 tracks on 2,274 edges
+     - n/a
+     - n/a
+     - 08_outline_attempts.rst
+   * - regional reset copies, routed tree balance (b2), complete sign-off
+     - ef09c93
+     - sign-off
+     - +0.163
+     - 0
+     - +0.075
+     - 13
+     - 0
+     - 1,592,400 (cells)
+     - 10_closure.rst
+   * - per-lane reset copies, select gates held (b3)
+     - 42a1b1b
+     - ECO
+     - +0.026 (ECO)
+     - 0
+     - +0.093 (ECO)
+     - 22
+     - 0
+     - n/a
+     - 10_closure.rst

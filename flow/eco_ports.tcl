@@ -39,6 +39,79 @@ foreach bterm [$block getBTerms] {
   puts "port buffers: [$bterm getName] drove [llength $loads] pins without a buffer"
 }
 
+# CONSTANT LOADS
+# Repair left tie cells whose constant reaches register inputs in both lanes through trees of inverters. Sign-off
+# times such a tree as a signal and read up to 0.566 ns of slew at its far loads (limit 0.5 ns), where this tool
+# holds it constant and saw none. Each load of a tree gets a tie cell of its own beside it, and the tree goes.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+proc constant_tree {net value} {
+  set leaves {}
+  set nodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {__(clk)?(inv|buf)_} $master -> clock kind]} {
+      lappend nodes $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lassign [constant_tree [$output getNet] [expr {$kind eq "inv" ? !$value : $value}]] more_leaves more_nodes
+          lappend leaves {*}$more_leaves
+          lappend nodes {*}$more_nodes
+        }
+      }
+    } else {
+      lappend leaves [list $iterm $value]
+    }
+  }
+  return [list $leaves $nodes]
+}
+set retied 0
+set removed 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $tie_master} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  foreach {pin value} {HI 1 LO 0} {
+    set net [[$tie findITerm $pin] getNet]
+    if {$net eq "NULL"} continue
+    lassign [constant_tree $net $value] leaves nodes
+    if {[llength $nodes] == 0} continue
+    foreach leaf $leaves {
+      lassign $leaf iterm leaf_value
+      set load [$iterm getInst]
+      set new_tie [odb::dbInst_create $block $tie_master "constant_tie_$retied"]
+      $new_tie setLocation {*}[$load getLocation]
+      $new_tie setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block "constant_net_$retied"]
+      [$new_tie findITerm [expr {$leaf_value ? "HI" : "LO"}]] connect $new_net
+      $iterm disconnect
+      $iterm connect $new_net
+      lappend added "constant_tie_$retied"
+      incr retied
+    }
+    set tree_nets [list $net]
+    foreach node [lsort -unique $nodes] {
+      foreach output [$node getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend tree_nets [$output getNet]
+        }
+      }
+    }
+    foreach node [lsort -unique $nodes] {
+      odb::dbInst_destroy $node
+      incr removed
+    }
+    foreach tree_net [lsort -unique $tree_nets] {
+      odb::dbNet_destroy $tree_net
+    }
+  }
+}
+puts "port buffers: $retied constant loads tied locally, $removed inverters and buffers of constant trees removed"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {

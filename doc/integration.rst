@@ -154,14 +154,14 @@ take 1.8 V on the same nets. The chip's met5 straps must meet the block's met5 s
 edges, and its met4 straps the met4 strap ends on the north and south edges, at the supply pins of the abstract.
 
 The specification allows 3% static drop per rail across both levels together, since their drops add. Sign-off
-fed the block at every second strap end on all four edges and measured 2.01% on VPWR and 1.95% on VGND with each
-SRAM at 6 mW, at the workload's activity (final layout, partial runs in runs/07_status_snapshot_and_layout.rst).
-That is 36.2 mV and 35.1 mV of 1.8 V. The chip's grid must therefore hold its own drop at the block's supply
-pins to 0.99% on VPWR and 1.05% on VGND, and feed at least those strap ends. Fed from the west and east edges
+fed the block at every second strap end on all four edges and measured 2.00% on VPWR and 1.95% on VGND with each
+SRAM at 6 mW, at the workload's activity (release run, runs/11_release.rst). That is 36 mV and 35 mV of 1.8 V.
+The chip's grid must therefore hold its own drop at the block's supply pins to 1.00% on VPWR and 1.05% on VGND,
+and feed at least those strap ends. Fed from the west and east edges
 alone, the middle of the lower SRAM row dropped 4.4% (runs/05_signoff.rst). The drop figures rest on the SRAMs'
 typical view and the 6 mW assumption, so they are estimates.
 
-The block takes 372.3 mW on the workload at tt_025C_1v80 (final layout, runs/07_status_snapshot_and_layout.rst).
+The block takes 371.7 mW on the workload at tt_025C_1v80 (release run, runs/11_release.rst).
 The SRAMs' share of it comes from their typical view, so the figure is an estimate.
 
 Clocks
@@ -190,17 +190,20 @@ registers should be clocked at the block's mean arrival, that is the edge at the
 insertion delay in the table at the end. The timing models carry the insertion delay in their arcs.
 
 ``scripts/clock_skew.tcl`` (``make skew``) reports the skew over all registers and SRAM clock pins and the spread
-of the stream port registers about the mean, in both modes and at both corners. On the final layout with the
-hand-off parasitics, the skew is 0.528 ns at the slow corner and 0.223 ns at the fast one, against the
-specification's 0.6 ns, and the port registers lie within 0.164 ns of the mean (runs/09_handoff_views.rst).
+of the stream port registers about the mean, in both modes and at both corners. On the release layout the skew
+is 0.391 ns at the slow corner and 0.188 ns at the fast one, against the specification's 0.6 ns, and the port
+registers lie within 0.120 ns of the mean (release run, runs/11_release.rst). The last ECO stage balances the
+routed tree (runs/10_closure.rst).
 
 Reset and test
 --------------
 
 ``rst_n`` is active low. It asserts asynchronously and is released through a two-stage synchronizer on
-clk_core. While it is low, and until the release has passed the synchronizer, ``s_axis_tready`` and
-``m_axis_tvalid`` are 0. With ``test_mode`` at 1 the synchronizer is bypassed and ``rst_n`` acts on the flops
-directly, so it must be held high while the chains shift. In functional use ``test_mode`` and ``scan_en`` are
+clk_core and one register copy for each unit and each lane, so every control register leaves reset at the third
+rising edge of clk_core after ``rst_n`` rises (the fourth if it rises within the recovery time of an edge), and
+``s_axis_tready`` rises at the fourth. Until then ``s_axis_tready`` and ``m_axis_tvalid`` are 0. With
+``test_mode`` at 1 the synchronizer and the copies are bypassed and ``rst_n`` acts on the flops directly, so it
+must be held high while the chains shift. In functional use ``test_mode`` and ``scan_en`` are
 tied to 0 and ``scan_out`` is 0.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) clocks the functional paths from scan_clk, at 40 ns against their
@@ -230,8 +233,8 @@ The stream port paths of the models touch no SRAM.
 Figures that follow the outline
 -------------------------------
 
-These come from the layout of run 07 (runs/07_status_snapshot_and_layout.rst) and from the hand-off views made
-on it (runs/09_handoff_views.rst).
+These come from the release 1.0 layout (commit bdb2f68), from its release run (runs/11_release.rst) and from the
+views and project checks made in that run.
 
 .. list-table::
    :header-rows: 1
@@ -242,31 +245,31 @@ on it (runs/09_handoff_views.rst).
      - Record
    * - die, core
      - 3512.1 x 2197.8 um, 3495.5 x 2186.9 um
-     - run 07
+     - release
    * - reserved met4 tracks
      - 764
-     - run 07
+     - release
    * - north and west signal pins
      - 72 north at 9.2 um pitch, 37 west at 6.8 um pitch
-     - run 07
+     - release
    * - supply pins in the abstract
-     - VPWR at both ends of 20 met5 and 64 met4 straps, VGND of 20 and 63
-     - hand-off views
+     - VPWR 168, VGND 166, at the ends of the met5 and met4 straps on the block's edges
+     - release
    * - static drop, VPWR and VGND
-     - 2.01% and 1.95% (estimate)
-     - run 07
+     - 2.00% (36 mV) and 1.95% (35 mV) (estimate)
+     - release
    * - power on the workload
-     - 372.3 mW (estimate)
-     - run 07
-   * - mean clock arrival at the registers, func
-     - 6.050 ns slow, 2.227 ns fast, 3.349 ns typical
-     - hand-off views
-   * - mean clock arrival at the registers, shift
-     - 6.015 ns slow, 2.209 ns fast
-     - hand-off views
-   * - skew, slow and fast corner
-     - 0.528 ns and 0.223 ns
-     - hand-off views
-   * - stream port registers from the mean
-     - 0.164 ns
-     - hand-off views
+     - 371.7 mW (estimate)
+     - release
+   * - mean clock arrival at the registers, func, without derates
+     - 6.159 ns slow, 2.260 ns fast, 3.408 ns typical
+     - release views
+   * - mean clock arrival at the registers, shift, without derates
+     - 6.127 ns slow, 2.242 ns fast
+     - release views
+   * - skew, slow and fast corner, with 5% derates
+     - 0.391 ns and 0.188 ns
+     - make skew in the release run
+   * - stream port registers from the mean, slow and fast
+     - 0.120 ns and 0.077 ns
+     - make skew in the release run

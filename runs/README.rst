@@ -210,3 +210,23 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - n/a
      - 10_closure.rst
+   * - release 1.0, make signoff from a clean checkout
+     - bdb2f68
+     - sign-off, complete
+     - +0.068
+     - 0
+     - +0.086
+     - 22
+     - 0
+     - 1,594,280 (cells)
+     - 11_release.rst
+   * - constant loads tied locally, partial sign-off
+     - fba485c
+     - sign-off, partial (13 checks)
+     - +0.026 (ECO)
+     - 0
+     - +0.093 (ECO)
+     - 22
+     - n/a
+     - n/a
+     - 11_release.rst

@@ -279,6 +279,12 @@ rising-edge. One tree serves the whole block, with its trunk on met3 and met4, a
 a balanced branch along the north edge that keeps the stream port registers within 0.25 ns of the mean arrival.
 Skew over all registers and macro clock pins must stay within 0.6 ns.
 
+The tree builder balances on placement estimates, and routed and extracted the same tree read about 0.5 ns of
+skew at the slow corner. The functional ECO round therefore balances the routed tree again to 0.3 ns with the
+kit's extraction rules. On the release layout ``make skew`` gives 0.391 ns at the slow corner and 0.188 ns at the
+fast one, the stream port registers within 0.120 ns of the mean, and a mean insertion delay of 6.40 ns and 2.52 ns,
+72% and 28% of the period. The margin to the skew limit is 0.21 ns, and to the port register bound 0.13 ns.
+
 Clock gates (``edi_clock_gate``, a latch gate with its test enable on ``scan_en``) stop the lanes when no solve is
 in flight, the accumulator and window on empty slots, and the SRAM interface registers when not accessed.
 

@@ -71,6 +71,18 @@ test-scan-sim: $(SRAM_MODEL) $(SCAN_NETLIST)
 equiv: $(EQUIV_NETLIST)
 	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) $(EQUIV_COMMAND) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
 
+# SURVIVING MUTANTS
+# Each surviving mutant of the sign-off draw is proved equal to the RTL from reset, unit by unit. The test runs
+# mutant 2, which the testbench catches, and must find the difference.
+MUTANTS_EQUIVALENT ?= 91 94 106
+
+mutant-equiv: $(SRAM_LIB)
+	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) tools/mutant_equiv.sh $(BUILD)/mutant_equiv "$(MUTANTS_EQUIVALENT)" $(RTL_FILES)
+
+test-mutant-equiv: $(SRAM_LIB)
+	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) tools/mutant_equiv.sh --expect-difference $(BUILD)/mutant_equiv_bad 2 \
+	  $(RTL_FILES)
+
 # COMPLIANCE WITH THE MANUFACTURABILITY RULES
 # The report must fail on a layout with a wire on a reserved met4 track.
 test-compliance: $(ROUTE).odb

@@ -98,6 +98,30 @@ with 21 and 99 proved equivalent and 18, 100, 107 and 111 set aside by sign-off'
 106 in control logic as before, and 15, which inverts ``rst_n`` in the test-mode arm of the synchronized reset
 (runs/10_closure.rst).
 
+The equivalence tool then judged 91, 94 and 106 from reset against the unmutated RTL, one unit at a time with the
+other units as boxes compared at their pins, test_mode and scan_en held low, and reset release taken as settled
+at the clock edge, which sign-off's recovery and removal checks cover (``make mutant-equiv``, the patches in
+tests/cases/mutants/ copied from sign-off's draw). On the RTL of this release:
+
+.. code-block:: text
+
+   mutant 94: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset ... boxes, compared at their pins alone: 18
+   mutant 106: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset ... 2 ticks of clk: rst_n=0
+   mutant-equiv: 2 proved, 0 not proved
+
+- 94 (the polyphase offset register loading in the wrong phase) is proved on the line buffer and the window.
+- 106 (bit 3 of the diagonal buffer's column inverted) changes the macro address pins, and with the macros
+  compared at their pins the tool reports a difference at ``addr0[3]``. It is proved on the diagonal buffer with
+  each macro modelled as a word memory, under a relabelling of the words that the tool checked, so the proof
+  holds for macros that behave as plain word memories.
+- 91 (``~rx_token`` stuck at 1) was not proved. The tool's search found no relation in 20 minutes on the RTL of
+  c811590, whose line buffer is the same; a proof needs an invariant that ties the receiver's FIFO and the
+  configuration queue to the line buffer's counters. ``make mutant-equiv`` lists 91 by default and fails on it, as
+  a listed miss, and 91 stays judged by reasoning only, as does 15.
+- Mutant 2, which the bench catches, is reported not equivalent by the same check (``make test-mutant-equiv``).
+
+The patches match sign-off's mutants by reading, not by proof.
+
 After the release
 -----------------
 

@@ -82,7 +82,9 @@ it, so no complete run covers it. The figures below are the release run's unless
 - Recovery at the slow corner is only +0.099 ns, on the output pool's reset copy, whose loads span three channels
   and the strip; that unit has one reset port (runs/10_closure.rst).
 - Clock insertion delay is about 6.4 ns at the slow corner, 72% of the period, which the chip must match.
-- Surviving mutants 15, 91, 94 and 106 are judged equivalent by reasoning, without proof.
+- Surviving mutants: 94 and 106 are proved equivalent to the RTL by the equivalence tool (106 with the macros
+  modelled as word memories); 15 and 91 are judged equivalent by reasoning only, and `make mutant-equiv` fails on
+  91 (runs/11_release.rst).
 - CI took 1,940 s in a clean clone (make check, 18 passed), over the 30-minute aim.
 - H(x) and V(x+1) train on the same window and are solved twice (doc/design_review.rst).
 - No metal fill, and DRC did not check density. met4 fill would cover the reserved tracks.

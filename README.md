@@ -85,10 +85,12 @@ it, so no complete run covers it. The figures below are the release run's unless
 - Surviving mutants: 94 and 106 are proved equivalent to the RTL by the equivalence tool (106 with the macros
   modelled as word memories); 15 and 91 are judged equivalent by reasoning only, and `make mutant-equiv` fails on
   91 (runs/11_release.rst).
-- CI took 1,940 s in a clean clone (make check, 18 passed), over the 30-minute aim.
 - H(x) and V(x+1) train on the same window and are solved twice (doc/design_review.rst).
 - No metal fill, and DRC did not check density. met4 fill would cover the reserved tracks.
 - SRAM timing, power and drop figures rest on the macro's typical view and are estimates.
+
+`make check` in a clean clone of commit 99328dc passed 18 of 18 steps in 1,593 s; an earlier clone on a loaded
+machine took 1,940 s, over the 30-minute aim.
 
 ## Tools
 

@@ -220,7 +220,8 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 # Rebuilds every stage from the committed sources, runs the project's own checks, then the sign-off command.
 # The project's own checks, then the complete sign-off run, which runs even when a check fails.
 PROJECT_CHECKS := compliance test-compliance skew scan-sim test-scan-sim equiv xcheck xcheck-netlist rate test-rate \
-  check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check routed-timing
+  check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check compare-views \
+  test-compare-views routed-timing
 signoff: gds views
 	@status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml -j 6 --record --out $(BUILD)/signoff/complete || status=1; exit $$status
@@ -290,6 +291,40 @@ $(VIEW)_shift_%.lib $(VIEW_WORK)/shift_%.arrival: $(VIEW)_%.spef $(VIEW_WORK)/sh
 
 $(VIEW)_%.sdc: constraints/%.sdc $(VIEW_WORK)/%_ss_100C_1v60.arrival $(VIEW_WORK)/%_ff_n40C_1v95.arrival flow/views.tcl
 	env VIEW_SDC=$< VIEW_SLOW_ARRIVAL=$(word 2,$^) VIEW_FAST_ARRIVAL=$(word 3,$^) OUTPUT_SDC=$@ tclsh flow/views.tcl
+
+# Every timing model against routed timing of its mode and corner, one session each, at zero slew and 20 fF.
+# Constraint arcs must equal routed timing with the block's derates, and clock-to-output arcs routed timing without
+# them. The slow functional model's first comparison, in the run record of the hand-off views, agreed to the
+# picosecond and within 6 ps.
+.PHONY: compare-views test-compare-views
+VIEW_CONSTRAINT_TOLERANCE ?= 0.002
+VIEW_DELAY_TOLERANCE ?= 0.010
+VIEW_MODELS := $(patsubst $(VIEW)_%.lib,%,$(filter %.lib,$(VIEW_FILES)))
+view_mode = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
+compare_session = env $(VIEW_ENV) VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIB=$(VIEW_LIB.$(2)) VIEW_SDC=$(VIEW_WORK)/$(1).sdc \
+  INPUT_SPEF=$(VIEW)_$(2).spef VIEW_LEF=$(VIEW).lef VIEW_MODEL=$(3) VIEW_WRAPPER=$(VIEW_WORK)/$(4).v \
+  VIEW_CONSTRAINT_TOLERANCE=$(VIEW_CONSTRAINT_TOLERANCE) VIEW_DELAY_TOLERANCE=$(VIEW_DELAY_TOLERANCE) \
+  $(PNR_COMMAND) scripts/compare_views.tcl > $(VIEW_WORK)/$(4).log 2>&1
+
+compare-views: $(VIEW_FILES) $(VIEW_WORK)/func.sdc $(VIEW_WORK)/shift.sdc $(SRAM_LIB) $(SRAM_LEF)
+	@status=0; $(foreach model,$(VIEW_MODELS),\
+	  $(call compare_session,$(call view_mode,$(model)),$(call view_corner,$(model)),$(VIEW)_$(model).lib,compare_$(model)) \
+	    || status=1; \
+	  grep -q '^VIEW COMPARE PASS' $(VIEW_WORK)/compare_$(model).log || status=1; \
+	  grep -E 'result=FAIL|^VIEW COMPARE' $(VIEW_WORK)/compare_$(model).log \
+	    || { echo "compare-views: $(model) stopped without a result"; tail -3 $(VIEW_WORK)/compare_$(model).log; };) \
+	exit $$status
+
+# The check must fail when the fast session is handed the slow model, as a fast view written with both corners
+# loaded would carry the slow clock-to-output and hide hold misses at the chip.
+test-compare-views: $(VIEW)_func_ss_100C_1v60.lib $(VIEW)_ff_n40C_1v95.spef $(VIEW).lef $(VIEW_WORK)/func.sdc $(SRAM_LIB) $(SRAM_LEF)
+	@if $(call compare_session,func,ff_n40C_1v95,$(VIEW)_func_ss_100C_1v60.lib,compare_slow_as_fast); then \
+	  echo "test-compare-views: FAIL, the slow model passed as the fast one"; exit 1; fi
+	@grep 'group=m_axis_tdata figure=clock_to_output_min .*result=FAIL' $(VIEW_WORK)/compare_slow_as_fast.log \
+	  || { echo "test-compare-views: FAIL, the check stopped without judging the clock-to-output"; \
+	  tail -3 $(VIEW_WORK)/compare_slow_as_fast.log; exit 1; }
+	@echo "test-compare-views: PASS, the slow model failed as the fast one, as it must"
 
 # ROUTED TIMING
 # Negative slack after routing fails the landing unless signoff/pending lists the slack check.

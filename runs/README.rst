@@ -230,3 +230,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - n/a
      - n/a
      - 11_release.rst
+   * - final layout, make signoff from a clean checkout
+     - 53bf123
+     - sign-off, complete
+     - +0.066
+     - 0
+     - +0.086
+     - 22
+     - 0
+     - 1,594,230 (cells)
+     - 12_final_layout.rst

@@ -52,9 +52,12 @@ slow corner, minimum for the fast one and nominal for the typical one.
 
 The setup and hold arcs of the models carry the block's own 5% derates, since a chip's cell-delay derate does
 not reach constraint arcs. The clock-to-output arcs carry none, and the chip's own 5% cell derate then gives the
-block's derated figure. The run record of the hand-off views (runs/09_handoff_views.rst) compares the slow
-model with routed timing at the stream ports: the constraint arcs agree to the picosecond, and the
-clock-to-output arcs within 7 ps once the chip's derate is applied.
+block's derated figure. ``make compare-views`` reads every model at zero slew and 20 fF and compares it with
+routed timing of its own mode and corner at the stream and scan ports. On the final layout the constraint arcs
+agree with the derated routed figures to the picosecond, and the clock-to-output arcs with the figures without
+derates within 5 ps, at ss, ff and tt (runs/12_final_layout.rst). The fast models therefore carry the fast
+clock-to-output (2.725 ns at least on ``m_axis_tdata``, against 7.475 ns in the slow model), which the chip's hold
+checks need.
 
 The constraints of each mode are the block's own, read by ports alone. The block's port budgets count from the
 clock pin of the register nearest the mean clock arrival, which its flow names through a helper script. In the

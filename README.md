@@ -10,71 +10,77 @@ flat level on sky130hd with fourteen 512x32 SRAM macros, clocked at 112 MHz, and
 
 ![Routed design: seven rotated SRAM columns along the south, the logic band under the stream pins](doc/images/routed.png)
 
-*Release 1.0 as routed by `make gds` (picture written by scripts/merge_gds.py) at commit bdb2f68, 3512 x 2198 um.*
+*The final layout as routed by `make gds` (picture written by scripts/merge_gds.py) in the complete run on commit
+53bf123, 3512 x 2198 um.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is [doc/design_review.rst](doc/design_review.rst), and
 the notes for chip integration are [doc/integration.rst](doc/integration.rst). Every run that decided something
 has a record in [runs/](runs/README.rst).
 
-## Release 1.0
+## Status
 
-**Release 1.0 is commit bdb2f68 (tag v1.0), and it is not signed off.** Its release run, `make signoff` from a
-clean checkout ([runs/11_release.rst](runs/11_release.rst)), ended `SIGNOFF FAIL angklung_edi (not signed off): 27
-passed; failed: electrical; open: goals`. Electrical failed on 14 register inputs in the solver lanes, up to 0.566
-ns of slew at the slow corner against 0.5 ns, all on one tree of inverters that timing repair had grown from a tie
-cell. The die area goal is missed by 19% (runs/08_outline_attempts.rst). Every project check passed in that run.
+**The design is not signed off: the die area goal is open.** `make signoff` from a clean checkout of commit
+53bf123 ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`
+([runs/12_final_layout.rst](runs/12_final_layout.rst)). DRC, LVS, timing, electrical, IR drop, mutants and every
+other check passed, as did every project check. The die is 7.72 mm2 against 6.5 mm2, and the starting utilization
+34.5% against 55%, after three outline variants that failed to close (runs/08_outline_attempts.rst); both stand in
+`signoff/pending`. Later commits change documents, checks and the tool layer only, and build the same layout.
 
-Commit fba485c, after the release, ties those loads locally in the last ECO stage. A partial sign-off run on its
-layout passed electrical (19 of 19) and twelve more checks, LVS among them, but DRC and the rest were not run on
-it, so no complete run covers it. The figures below are the release run's unless the run column says otherwise.
+Release 1.0 (commit bdb2f68, tag v1.0) failed electrical on 14 slew pins of a constant inverter tree
+([runs/11_release.rst](runs/11_release.rst)). Commit fba485c ties those loads locally in the last ECO stage, and
+that is the layout of the run above.
+
+The figures below come from that run unless the run column says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup, both modes, all corners, 5% OCV, extracted | 112 MHz (8.928 ns), slack >= 0 | +0.068 ns | release, bdb2f68 |
-| hold, both modes, all corners | slack >= 0 | +0.086 ns | release, bdb2f68 |
-| recovery and removal, func, slow and fast corner | slack >= 0 | recovery +0.099 and +3.636 ns, removal +0.323 and +0.093 ns | ECO report, bdb2f68 |
-| slew, capacitance, fanout | within the limits | **14 pins over, up to 0.566 ns against 0.5 ns (open)**; 0 after fba485c (partial run) | release, bdb2f68; partial, fba485c |
-| clock skew, registers and SRAM clock pins | within 0.6 ns | 0.391 ns slow, 0.188 ns fast, both modes | make skew, bdb2f68 |
-| stream port registers against the mean arrival | within 0.25 ns | 0.120 ns slow, 0.077 ns fast | make skew, bdb2f68 |
-| clock insertion delay (mean arrival, func) | reported | 6.40 ns slow, 2.52 ns fast | make skew, bdb2f68 |
-| static IR drop per rail, each SRAM at 6 mW | within 3% | 2.00% VPWR, 1.95% VGND (estimate) | release, bdb2f68 |
-| power on the workload | reported | 371.7 mW at tt_025C_1v80 (estimate) | release, bdb2f68 |
-| DRC and LVS | clean | clean (density not checked) | release, bdb2f68 |
-| die area | at most 6,500,000 um2 | **7,718,750 um2 (open)** | release, bdb2f68 |
-| starting utilization, synthesized cells over the core less the macros with 10 um halos | 55% +- 1 point | **34.5% (open)** | make check-outline, bdb2f68 |
-| outline, pins | aspect 1.6, long edge north, pins as flow/pin_order.txt | 3495.5 x 2186.9 um core (1.598), 72 north and 37 west pins in order | make check-floorplan, bdb2f68 |
-| compliance: clock trunks, padding, reserved met4 tracks | 0 violations | 0, 0 and 0 (764 tracks, 41,097 padded cells) | make compliance, bdb2f68 |
-| abstract leaves the reserved tracks open | 0 met4 shapes on them | 0 of 74,254 | make check-abstract, bdb2f68 |
-| throughput on the workload (640x64 frame) | at most 2.025 cycles per output pixel | 2.017 | release, bdb2f68 |
-| 1280x720 at 60 Hz | 1,866,667 cycles a frame | 1,862,088 cycles (two 640x360 frames on the RTL) | make rate, bdb2f68 |
-| cells after synthesis | about 60,000 at two lanes (estimate) | 112,086 | release, bdb2f68 |
-| bench, coverage | pass, 90% lines and branches | pass | release, bdb2f68 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20; survivors 15, 91, 94 and 106 | release, bdb2f68 |
-| equivalence of the final netlist with the RTL | proved | proved, scan held off | make equiv and sign-off, bdb2f68 |
-| scan shift through 16 chains | all chains | 16 chains, a 256-bit pattern through each, pass | make scan-sim, bdb2f68 |
+| setup, both modes, all corners, 5% OCV, extracted | 112 MHz (8.928 ns), slack >= 0 | +0.066 ns | complete, 53bf123 |
+| hold, both modes, all corners | slack >= 0 | +0.086 ns | complete, 53bf123 |
+| recovery and removal, func, slow and fast corner | slack >= 0 | recovery +0.099 and +3.636 ns, removal +0.323 and +0.093 ns | ECO report, 53bf123 |
+| slew, capacitance, fanout | within the limits | 0 over (electrical 19 of 19) | complete, 53bf123 |
+| clock skew, registers and SRAM clock pins | within 0.6 ns | 0.389 ns slow, 0.189 ns fast, both modes | make skew, 53bf123 |
+| stream port registers against the mean arrival | within 0.25 ns | 0.120 ns slow, 0.077 ns fast | make skew, 53bf123 |
+| clock insertion delay (mean arrival, func) | reported | 6.40 ns slow, 2.52 ns fast | make skew, 53bf123 |
+| static IR drop per rail, each SRAM at 6 mW | within 3% | 2.00% VPWR, 1.95% VGND (estimate) | complete, 53bf123 |
+| power on the workload | reported | 371.7 mW at tt_025C_1v80 (estimate) | complete, 53bf123 |
+| DRC and LVS | clean | clean (density not checked) | complete, 53bf123 |
+| die area | at most 6,500,000 um2 | **7,718,750 um2 (open)** | complete, 53bf123 |
+| starting utilization, synthesized cells over the core less the macros with 10 um halos | 55% +- 1 point | **34.5% (open)** | make check-outline, 53bf123 |
+| outline, pins | aspect 1.6, long edge north, pins as flow/pin_order.txt | 3495.5 x 2186.9 um core (1.598), 72 north and 37 west pins in order | make check-floorplan, 53bf123 |
+| compliance: clock trunks, padding, reserved met4 tracks | 0 violations | 0, 0 and 0 (764 tracks, 41,097 padded cells) | make compliance, 53bf123 |
+| abstract leaves the reserved tracks open | 0 met4 shapes on them | 0 | make check-abstract, 53bf123 |
+| timing models against routed timing | constraint arcs within 2 ps, clock to output within 10 ps | all five models pass, worst 5 ps | make compare-views, 32721f2 on the views of 53bf123 |
+| throughput on the workload (640x64 frame) | at most 2.025 cycles per output pixel | 2.017 | complete, 53bf123 |
+| 1280x720 at 60 Hz | 1,866,667 cycles a frame | 1,862,088 cycles (two 640x360 frames on the RTL) | make rate, 53bf123 |
+| cells after synthesis | about 60,000 at two lanes (estimate) | 112,086 | complete, 53bf123 |
+| bench, coverage | pass, 90% lines and branches | pass | complete, 53bf123 |
+| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20; survivors 15, 91, 94 and 106 | complete, 53bf123 |
+| surviving mutants proved equivalent to the RTL | reported | 91, 94 and 106 proved; 15 by reasoning only | make mutant-equiv, 5625469 |
+| equivalence of the final netlist with the RTL | proved | proved, scan held off | make equiv and sign-off, 53bf123 |
+| scan shift through 16 chains | all chains | 16 chains, a 256-bit pattern through each, pass | make scan-sim, 53bf123 |
 
-`signoff/pending` lists each known miss with its figure. The release run's record is
-[runs/11_release.rst](runs/11_release.rst).
+`signoff/pending` lists each known miss with its figure.
 
 ## Closed
 
 - Timing at 112 MHz in both modes at all corners, with 5% OCV on extracted parasitics, hold, recovery and removal.
-- DRC and LVS of the release layout.
-- Clock skew: 0.391 ns at the slow corner against 0.524 ns before the routed tree balance, and the stream port
+- Slew, capacitance and fanout, DRC and LVS of the final layout, in one complete run.
+- Clock skew: 0.389 ns at the slow corner against 0.524 ns before the routed tree balance, and the stream port
   registers 0.120 ns from the mean against 0.200 ns (runs/10_closure.rst).
 - Reset distribution: one register copy of the synchronized reset for each unit and each lane, released at the
   third edge, with a testbench check of the release (doc/interface.rst, review row R22).
 - Workload in the 1280x720 format: 2.017 cycles per output pixel against 2.025.
 - Hand-off views (`make views`): an abstract with the reserved met4 tracks open and a check that holds it to them,
   timing models at ss, ff and tt, SPEF for each, netlists with and without supply pins, port constraints of both
-  modes; integration notes in doc/integration.rst.
+  modes; integration notes in doc/integration.rst. Each timing model matches routed timing of its own corner
+  (`make compare-views`), so the fast models carry the fast clock-to-output that a chip's hold checks need.
+- Surviving mutants 91, 94 and 106 are proved equivalent to the RTL from reset by the equivalence tool (106 with
+  the macros modelled as word memories, 91 with a token invariant that the tool proves first).
 - The compliance report shows zero violations in all three classes.
 
 ## Open
 
-- Electrical at release 1.0: 14 slew pins up to 0.566 ns (limit 0.5 ns). Fixed after the release in fba485c,
-  with a partial sign-off run only; no complete run covers that layout.
 - Die area: 7.72 mm2 against 6.5 mm2, and starting utilization 34.5% against 55%. Three outline variants were laid
   out and failed (runs/08_outline_attempts.rst): at the specified outline the channels overflowed by 19,630 tracks
   and the band by 2,723, rows of unrotated SRAMs leave 15 of 72 pins on reserved met4 tracks, and channels at 40% of
@@ -82,15 +88,18 @@ it, so no complete run covers it. The figures below are the release run's unless
 - Recovery at the slow corner is only +0.099 ns, on the output pool's reset copy, whose loads span three channels
   and the strip; that unit has one reset port (runs/10_closure.rst).
 - Clock insertion delay is about 6.4 ns at the slow corner, 72% of the period, which the chip must match.
-- Surviving mutants: 94 and 106 are proved equivalent to the RTL by the equivalence tool (106 with the macros
-  modelled as word memories); 15 and 91 are judged equivalent by reasoning only, and `make mutant-equiv` fails on
-  91 (runs/11_release.rst).
+- Surviving mutant 15 (`rst_n` inverted in the test-mode arm of the synchronized reset) is judged equivalent
+  under the specification by reasoning only: it shows only if test_mode falls without the reset that the interface
+  requires after it.
+- Sign-off's own RTL comparison rests 2,709 of 70,999 compare points on 20,000 random cycles; `make equiv` proves
+  the final netlist equal to the RTL in full, with scan held off.
 - H(x) and V(x+1) train on the same window and are solved twice (doc/design_review.rst).
 - No metal fill, and DRC did not check density. met4 fill would cover the reserved tracks.
 - SRAM timing, power and drop figures rest on the macro's typical view and are estimates.
+- No chip-level tool has read the views, and the netlist with supply pins has not been through LVS.
 
-`make check` in a clean clone of commit 99328dc passed 18 of 18 steps in 1,593 s; an earlier clone on a loaded
-machine took 1,940 s, over the 30-minute aim.
+`make check` in a clean clone of commit 5625469 passed 18 of 18 steps in 1,766 s, beside the complete sign-off
+run.
 
 ## Tools
 
@@ -110,5 +119,6 @@ outline checks, the scan shift and the compliance report are each also run once 
 fail. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views (`make views`), runs the
-project's own checks, the abstract's reserved-track check among them, and then the complete sign-off run with
+project's own checks, the abstract's reserved-track check and the comparison of each timing model with routed
+timing among them, and then the complete sign-off run with
 `--record`.

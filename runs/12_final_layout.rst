@@ -74,6 +74,15 @@ The outline row gives die area and starting utilization against their targets: t
 6,500,000 um2 and the starting utilization 34.5% against 55% +- 1 point. Both stand in signoff/pending, with the
 three outline variants of runs/08_outline_attempts.rst that failed to close.
 
+The layout adds 38% to the synthesized cell area: 1,156,258 um2 after synthesis, 1,594,230 um2 after the scan
+flops, the clock tree, timing repair and hold buffers. The padding sites of the 41,097 cells with five or more
+signal pins take about 102,800 um2 more. A 6.5 mm2 die at 1.6:1 with this layout's core margins has a core of
+about 6,432,000 um2, which leaves 2,135,000 um2 outside the macros and their halos, channels included. The
+finished cells and their padding would fill 80% of that area, against 51% in the present layout, before any track
+of the channels is kept for routing. Variant A reached the same bound at global placement (minimum feasible
+density 1.003). No arrangement of the fourteen macros changes this sum, so the candidate with two tiers of six
+columns and a pair in the band was not laid out.
+
 Project checks
 --------------
 

@@ -84,7 +84,9 @@ The figures below come from that run unless the run column says otherwise.
 - Die area: 7.72 mm2 against 6.5 mm2, and starting utilization 34.5% against 55%. Three outline variants were laid
   out and failed (runs/08_outline_attempts.rst): at the specified outline the channels overflowed by 19,630 tracks
   and the band by 2,723, rows of unrotated SRAMs leave 15 of 72 pins on reserved met4 tracks, and channels at 40% of
-  their tracks (7.16 mm2) still overflowed by 4,559. Both stand in signoff/pending.
+  their tracks (7.16 mm2) still overflowed by 4,559. The layout adds 38% to the synthesized cell area, so at 6.5
+  mm2 the finished cells and their padding would fill 80% of the area outside the macros' halos whatever the macro
+  arrangement (runs/12_final_layout.rst). Both stand in signoff/pending.
 - Recovery at the slow corner is only +0.099 ns, on the output pool's reset copy, whose loads span three channels
   and the strip; that unit has one reset port (runs/10_closure.rst).
 - Clock insertion delay is about 6.4 ns at the slow corner, 72% of the period, which the chip must match.

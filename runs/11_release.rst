@@ -105,9 +105,9 @@ tests/cases/mutants/ copied from sign-off's draw). On the RTL of this release:
 
 .. code-block:: text
 
-   mutant 94: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset ... boxes, compared at their pins alone: 18
-   mutant 106: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset ... 2 ticks of clk: rst_n=0
    mutant-equiv: 2 proved, 0 not proved
+
+The tool's verdict lines are in tools/README.rst.
 
 - 94 (the polyphase offset register loading in the wrong phase) is proved on the line buffer and the window.
 - 106 (bit 3 of the diagonal buffer's column inverted) changes the macro address pins, and with the macros

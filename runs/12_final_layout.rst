@@ -163,10 +163,9 @@ this run) now proves three of them equivalent to the RTL from reset:
 
 .. code-block:: text
 
-   mutant 91: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode reset ... boxes, compared at their pins alone: 15
-   mutant 94: EQUIVALENT (exit 0): ... boxes, compared at their pins alone: 18
-   mutant 106: EQUIVALENT (exit 0): ... 2 ticks of clk: rst_n=0; race: hold ...
    mutant-equiv: 3 proved, 0 not proved
+
+The tool's verdict lines are in tools/README.rst.
 
 Mutant 91 lets a token through as a pixel at the line buffer's head. It needed an invariant, given to the tool as
 hints that it proves before use: every token in the receiver's FIFO closes a whole number of lines at its frame's

@@ -221,7 +221,7 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 # The project's own checks, then the complete sign-off run, which runs even when a check fails.
 PROJECT_CHECKS := compliance test-compliance skew scan-sim test-scan-sim equiv xcheck xcheck-netlist rate test-rate \
   check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check compare-views \
-  test-compare-views routed-timing
+  test-compare-views check-views-top test-views-top routed-timing
 signoff: gds views
 	@status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml -j 6 --record --out $(BUILD)/signoff/complete || status=1; exit $$status
@@ -325,6 +325,42 @@ test-compare-views: $(VIEW)_func_ss_100C_1v60.lib $(VIEW)_ff_n40C_1v95.spef $(VI
 	  || { echo "test-compare-views: FAIL, the check stopped without judging the clock-to-output"; \
 	  tail -3 $(VIEW_WORK)/compare_slow_as_fast.log; exit 1; }
 	@echo "test-compare-views: PASS, the slow model failed as the fast one, as it must"
+
+# A top with the block as a fixed macro in a margin of about 50 um, whose ports are routed to the block's pins on
+# met1 to met5 and timed through the functional model, one session a corner. The chip's supply grid is not part of
+# it, so the block's supply pins stay open. An unrouted net, a router or antenna violation, a model that does not
+# link or a port without a path fails it. The slacks count from zero external delays and are reported, not judged.
+.PHONY: check-views-top test-views-top
+VIEWS_TOP_CORNERS := ss_100C_1v60 ff_n40C_1v95
+VIEWS_TOP_PERIOD := $(shell sed -n 's/^create_clock -name clk_core -period \([0-9.]*\) .*/\1/p' $(FUNC_SDC))
+views_top_session = env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) PLATFORM_DIR=$(PLATFORM_DIR) VIEW_TOP=$(TOP) \
+  VIEW_LEF=$(1) VIEW_LIB=$(VIEW_LIB.$(2)) VIEW_MODEL=$(VIEW)_func_$(2).lib VIEW_CORNER=$(2) \
+  VIEW_RC_RULES=$(KIT_RC).$(VIEW_RC.$(2)).calibre VIEW_CLOCK=clk_core VIEW_PERIOD=$(VIEWS_TOP_PERIOD) \
+  TOP_WORK=$(VIEW_WORK)/$(3) $(PNR_COMMAND) scripts/views_top.tcl > $(VIEW_WORK)/$(3).log 2>&1
+
+check-views-top: $(VIEW).lef $(foreach corner,$(VIEWS_TOP_CORNERS),$(VIEW)_func_$(corner).lib)
+	@mkdir -p $(VIEW_WORK)
+	@status=0; $(foreach corner,$(VIEWS_TOP_CORNERS),\
+	  $(call views_top_session,$(VIEW).lef,$(corner),top_$(corner)) || status=1; \
+	  grep -q '^VIEWS TOP PASS' $(VIEW_WORK)/top_$(corner).log || status=1; \
+	  grep -E '^views-top: .*(nets=|group=|worst)|^VIEWS TOP' $(VIEW_WORK)/top_$(corner).log \
+	    || { echo "check-views-top: $(corner) stopped without a result"; tail -3 $(VIEW_WORK)/top_$(corner).log; };) \
+	exit $$status
+
+# The check must fail on an abstract whose first input data pin is moved 20 um into the block, under the
+# obstruction that closes li1 to met3, where no top wire can reach it.
+test-views-top: $(VIEW).lef $(VIEW)_func_ss_100C_1v60.lib
+	@mkdir -p $(VIEW_WORK)
+	awk '/^  PIN s_axis_tdata\[0\]$$/ {pin = 1} pin && $$1 == "RECT" {$$3 -= 20; $$5 -= 20; $$0 = "        " $$0} \
+	  /^  END s_axis_tdata\[0\]$$/ {pin = 0} {print}' $(VIEW).lef > $(VIEW_WORK)/pin_buried.lef
+	@test $$(diff $(VIEW).lef $(VIEW_WORK)/pin_buried.lef | grep -c '^>') -eq 1 \
+	  || { echo "test-views-top: FAIL, the pin shape of s_axis_tdata[0] was not moved"; exit 1; }
+	@if $(call views_top_session,$(VIEW_WORK)/pin_buried.lef,ss_100C_1v60,top_pin_buried); then \
+	  echo "test-views-top: FAIL, the check passed a pin buried under the obstruction"; exit 1; fi
+	@grep '^VIEWS TOP FAIL .*: [1-9][0-9]* router violations' $(VIEW_WORK)/top_pin_buried.log \
+	  || { echo "test-views-top: FAIL, the check stopped without judging the route"; \
+	  tail -3 $(VIEW_WORK)/top_pin_buried.log; exit 1; }
+	@echo "test-views-top: PASS, the buried pin failed the route, as it must"
 
 # ROUTED TIMING
 # Negative slack after routing fails the landing unless signoff/pending lists the slack check.

@@ -57,7 +57,9 @@ routed timing of its own mode and corner at the stream and scan ports. On the fi
 agree with the derated routed figures to the picosecond, and the clock-to-output arcs with the figures without
 derates within 5 ps, at ss, ff and tt (runs/12_final_layout.rst). The fast models therefore carry the fast
 clock-to-output (2.725 ns at least on ``m_axis_tdata``, against 7.475 ns in the slow model), which the chip's hold
-checks need.
+checks need. ``make check-views-top`` reads the abstract and the functional models into a small top,
+routes every signal pin from the die edge on met1 to met5 and times the ports through the model. The top has no
+supply grid and no nets across the block.
 
 The constraints of each mode are the block's own, read by ports alone. The block's port budgets count from the
 clock pin of the register nearest the mean clock arrival, which its flow names through a helper script. In the

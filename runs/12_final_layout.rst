@@ -155,6 +155,28 @@ The clock-to-output arcs carry no derate, about 5% under the block's own derated
 at the slow corner), so the chip must apply its own. Arcs at other slews and loads, the ``rst_n`` arcs and the
 minimum pulse width arcs were not compared.
 
+Chip-level read of the views
+----------------------------
+
+``make check-views-top`` (commit 72cf7f3, after this run) reads the abstract and the functional models of this
+run's views into a small top: the block fixed in a die with about 50 um of margin, each of its 109 signal pins
+routed to a top port on the facing edge on met1 to met5, then timed through the model at zero external delay.
+
+.. code-block:: text
+
+   views-top: corner=ss_100C_1v60 nets=109 unrouted=0 router_violations=0 antenna_violations=0 design_routed=1
+   views-top: corner=ss_100C_1v60 worst setup_slack=-0.580 at scan_out[2] hold_slack=-5.127 at m_axis_tready period=8.928
+   VIEWS TOP PASS ss_100C_1v60: 109 nets routed with 0 router violations, every port path timed through the model
+   views-top: corner=ff_n40C_1v95 worst setup_slack=5.468 at scan_out[2] hold_slack=-1.957 at m_axis_tready period=8.928
+   VIEWS TOP PASS ff_n40C_1v95: 109 nets routed with 0 router violations, every port path timed through the model
+
+The slacks are reported, not judged. With zero external delays the block's clock insertion delay sits in every
+arc, so input hold and the slow corner's scan output setup read negative until the chip balances its clock to the
+block and applies the hand-off constraints. With one pin moved 20 um under the block's li1 to met3 obstruction the
+check fails as it must (``make test-views-top``: 5 router violations and 1 antenna violation). The top has no
+supply grid, so the supply pins stayed open. No chip net was routed across the block over the reserved met4
+tracks, the tt and shift models were not read, and the top had no DRC or LVS beyond the router's own check.
+
 Mutants
 -------
 
@@ -182,4 +204,4 @@ Not checked
 
 - Metal fill was not inserted and DRC did not check density.
 - The SRAMs' insides are the kit's and were not checked by DRC or LVS.
-- The netlist with supply pins has not been through LVS, and no chip-level tool has read the views.
+- The netlist with supply pins has not been through LVS. The views were read only by the small top above.

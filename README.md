@@ -51,6 +51,7 @@ The figures below come from that run unless the run column says otherwise.
 | compliance: clock trunks, padding, reserved met4 tracks | 0 violations | 0, 0 and 0 (764 tracks, 41,097 padded cells) | make compliance, 53bf123 |
 | abstract leaves the reserved tracks open | 0 met4 shapes on them | 0 | make check-abstract, 53bf123 |
 | timing models against routed timing | constraint arcs within 2 ps, clock to output within 10 ps | all five models pass, worst 5 ps | make compare-views, 32721f2 on the views of 53bf123 |
+| chip-level read of the views: ports routed to the abstract, paths timed through the model | 0 router violations, every port path timed | 109 nets, 0 violations, ss and ff | make check-views-top, 72cf7f3 on the views of 53bf123 |
 | throughput on the workload (640x64 frame) | at most 2.025 cycles per output pixel | 2.017 | complete, 53bf123 |
 | 1280x720 at 60 Hz | 1,866,667 cycles a frame | 1,862,088 cycles (two 640x360 frames on the RTL) | make rate, 53bf123 |
 | cells after synthesis | about 60,000 at two lanes (estimate) | 112,086 | complete, 53bf123 |
@@ -98,7 +99,9 @@ The figures below come from that run unless the run column says otherwise.
 - H(x) and V(x+1) train on the same window and are solved twice (doc/design_review.rst).
 - No metal fill, and DRC did not check density. met4 fill would cover the reserved tracks.
 - SRAM timing, power and drop figures rest on the macro's typical view and are estimates.
-- No chip-level tool has read the views, and the netlist with supply pins has not been through LVS.
+- The views were read at chip level only by a small top that routes and times the block's ports (`make
+  check-views-top`), without a supply grid or chip nets across the block. The netlist with supply pins has not been
+  through LVS.
 
 `make check` in a clean clone of commit 5625469 passed 18 of 18 steps in 1,766 s, beside the complete sign-off
 run.
@@ -121,6 +124,6 @@ outline checks, the scan shift and the compliance report are each also run once 
 fail. It ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views (`make views`), runs the
-project's own checks, the abstract's reserved-track check and the comparison of each timing model with routed
-timing among them, and then the complete sign-off run with
+project's own checks, the abstract's reserved-track check, the comparison of each timing model with routed
+timing and the chip-level read of the views among them, and then the complete sign-off run with
 `--record`.

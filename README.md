@@ -103,8 +103,8 @@ The figures below come from that run unless the run column says otherwise.
   check-views-top`), without a supply grid or chip nets across the block. The netlist with supply pins has not been
   through LVS.
 
-`make check` in a clean clone of commit 5625469 passed 18 of 18 steps in 1,766 s, beside the complete sign-off
-run.
+`make check` in a clean clone of commit b77af34 passed 18 of 18 steps in 1,487 s, and in a clean clone of 5625469
+in 1,766 s beside the complete sign-off run.
 
 ## Tools
 

@@ -10,8 +10,8 @@ PLACED_NETLIST := $(BUILD)/place/$(TOP).v
 EQUIV_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(NETLIST))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist scan-sim test-scan-sim equiv test-compliance \
-  check-abstract test-abstract-check check
+.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit scan-sim \
+  test-scan-sim equiv test-compliance check-abstract test-abstract-check check
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
 $(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -40,6 +40,30 @@ xcheck-netlist: $(SRAM_MODEL) $(NETLIST)
 	  grep -m1 'X CHECK FAIL' $(BUILD)/sim/xcheck_netlist.log; exit 1; }
 	@grep -q 'X CHECK PASS' $(BUILD)/sim/xcheck_netlist.log || { echo "xcheck-netlist: no pass line"; exit 1; }
 	@grep 'X CHECK PASS' $(BUILD)/sim/xcheck_netlist.log
+
+# SRAM WRAPPER WITH GATED PORT CLOCKS
+# Both wrapper variants against the kit's macro clocked at every edge, with its read data registered at every edge.
+SRAM_UNIT_FILES := rtl/edi_clock_gate.sv tests/unit/sram_wrapper_tb.sv
+SRAM_UNIT_BAD := $(BUILD)/sram_unit_bad
+
+sram-unit: $(SRAM_MODEL)
+	@mkdir -p $(BUILD)/sram_unit
+	@$(SIM_COMMAND) $(SIM_LIBS) rtl/edi_sram_512x32.sv $(SRAM_UNIT_FILES) --top sram_wrapper_tb \
+	  > $(BUILD)/sram_unit/run.log 2>&1 || { grep 'SRAM UNIT' $(BUILD)/sram_unit/run.log | head -20; exit 1; }
+	@grep -q '^SRAM UNIT PASS$$' $(BUILD)/sram_unit/run.log || { echo "sram-unit: no pass line"; exit 1; }
+	@grep 'SRAM UNIT' $(BUILD)/sram_unit/run.log
+
+# The bench must fail on a wrapper whose port-0 read data loads at the edge that takes the access instead of the
+# next one. Back-to-back reads alone still pass on it, since every edge then loads anyway.
+test-sram-unit: $(SRAM_MODEL)
+	@mkdir -p $(SRAM_UNIT_BAD)
+	sed 's/(port0_taken)/(!csb0)/' rtl/edi_sram_512x32.sv > $(SRAM_UNIT_BAD)/edi_sram_512x32.sv
+	@if cmp -s rtl/edi_sram_512x32.sv $(SRAM_UNIT_BAD)/edi_sram_512x32.sv; then \
+	  echo "test-sram-unit: FAIL, the edit matched nothing in the wrapper"; exit 1; fi
+	@if $(SIM_COMMAND) $(SIM_LIBS) $(SRAM_UNIT_BAD)/edi_sram_512x32.sv $(SRAM_UNIT_FILES) --top sram_wrapper_tb \
+	  > $(SRAM_UNIT_BAD)/run.log 2>&1; then echo "test-sram-unit: FAIL, the broken wrapper passed"; exit 1; fi
+	@grep -m3 'SRAM UNIT FAIL' $(SRAM_UNIT_BAD)/run.log || { echo "test-sram-unit: FAIL, no fail line"; exit 1; }
+	@echo "test-sram-unit: PASS, the broken wrapper failed as it must"
 
 # SCAN SHIFT
 # Chain lengths are read from the stitched netlist itself, so a cut chain cannot hide behind a stale length.

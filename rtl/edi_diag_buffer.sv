@@ -62,30 +62,32 @@ module edi_diag_buffer (
   end
 
   // MACROS
-  edi_sram_512x32 u_low (
-    .clk    (clk),
-    .csb0   (!chip_select[0]),
-    .web0   (!write_enable),
-    .wmask0 (4'hF),
-    .addr0  (column[8:0]),
-    .din0   ({2'b00, here}),
-    .rdata0 (read_low),
-    .csb1   (1'b1),
-    .addr1  (9'd0),
-    .rdata1 ()
+  edi_sram_512x32 #(.PORT1_READS(1'b0)) u_low (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (!chip_select[0]),
+    .web0    (!write_enable),
+    .wmask0  (4'hF),
+    .addr0   (column[8:0]),
+    .din0    ({2'b00, here}),
+    .rdata0  (read_low),
+    .csb1    (1'b1),
+    .addr1   (9'd0),
+    .rdata1  ()
   );
 
-  edi_sram_512x32 u_high (
-    .clk    (clk),
-    .csb0   (!chip_select[1]),
-    .web0   (!write_enable),
-    .wmask0 (4'hF),
-    .addr0  (column[8:0]),
-    .din0   ({2'b00, here}),
-    .rdata0 (read_high),
-    .csb1   (1'b1),
-    .addr1  (9'd0),
-    .rdata1 ()
+  edi_sram_512x32 #(.PORT1_READS(1'b0)) u_high (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .csb0    (!chip_select[1]),
+    .web0    (!write_enable),
+    .wmask0  (4'hF),
+    .addr0   (column[8:0]),
+    .din0    ({2'b00, here}),
+    .rdata0  (read_high),
+    .csb1    (1'b1),
+    .addr1   (9'd0),
+    .rdata1  ()
   );
 
   // NEIGHBOURS

@@ -301,17 +301,18 @@ module edi_line_buffer
     end
 
     for (genvar h = 0; h < 2; h++) begin : g_half
-      edi_sram_512x32 u_sram (
-        .clk    (clk),
-        .csb0   (ring_csb[k][h]),
-        .web0   (ring_web[k]),
-        .wmask0 (4'b1111),
-        .addr0  (address),
-        .din0   ({2'b00, write_data}),
-        .rdata0 (ring_rdata[2 * k + h]),
-        .csb1   (1'b1),
-        .addr1  (9'd0),
-        .rdata1 ()
+      edi_sram_512x32 #(.PORT1_READS(1'b0)) u_sram (
+        .clk     (clk),
+        .scan_en (scan_en),
+        .csb0    (ring_csb[k][h]),
+        .web0    (ring_web[k]),
+        .wmask0  (4'b1111),
+        .addr0   (address),
+        .din0    ({2'b00, write_data}),
+        .rdata0  (ring_rdata[2 * k + h]),
+        .csb1    (1'b1),
+        .addr1   (9'd0),
+        .rdata1  ()
       );
     end
   end

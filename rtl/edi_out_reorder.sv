@@ -43,20 +43,26 @@ module edi_out_reorder
   logic [9:0]        column_next;
   logic              write_active;
   logic [1:0]        write_phase;
+  logic              record_clk;
 
   assign record_take = tick && out_valid;
   assign column_next = out_first_col ? 10'd0 : column + 10'd1;
 
-  always_ff @(posedge clk) begin
-    if (record_take) begin
-      record_copy <= out_copy;
-      record_h <= out_h;
-      record_v <= out_v;
-      record_d <= out_d;
-      record_first_col <= out_first_col;
-      record_last_col <= out_last_col;
-      record_frame_first <= out_first_row && out_first_col;
-    end
+  edi_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_take),
+    .test_enable (scan_en),
+    .gated_clk   (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_copy <= out_copy;
+    record_h <= out_h;
+    record_v <= out_v;
+    record_d <= out_d;
+    record_first_col <= out_first_col;
+    record_last_col <= out_last_col;
+    record_frame_first <= out_first_row && out_first_col;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -140,9 +146,19 @@ module edi_out_reorder
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (link_enable) begin
-      next_page[link_from] <= link_to;
+  // Each entry has its own gate and is clocked only when it is written.
+  for (genvar entry = 0; entry < 64; entry++) begin : g_link
+    logic link_clk;
+
+    edi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (link_enable && (link_from == 6'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (link_clk)
+    );
+
+    always_ff @(posedge link_clk) begin
+      next_page[entry] <= link_to;
     end
   end
 
@@ -260,10 +276,22 @@ module edi_out_reorder
 
   assign length_push = record_take && out_last_col;
 
-  always_ff @(posedge clk) begin
-    if (length_push) begin
-      length_entries[length_write_pointer[4:0]] <= column_next;
+  for (genvar entry = 0; entry < LENGTH_DEPTH; entry++) begin : g_length
+    logic length_clk;
+
+    edi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (length_push && (length_write_pointer[4:0] == 5'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (length_clk)
+    );
+
+    always_ff @(posedge length_clk) begin
+      length_entries[entry] <= column_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
     length_head <= length_entries[length_read_pointer[4:0]];
   end
 
@@ -403,17 +431,18 @@ module edi_out_reorder
   for (genvar macro = 0; macro < 4; macro++) begin : g_macro
     logic [31:0] unused_rdata0;
 
-    edi_sram_512x32 u_sram (
-      .clk    (clk),
-      .csb0   (write_select_n[macro]),
-      .web0   (1'b0),
-      .wmask0 (4'hf),
-      .addr0  (write_address[macro / 2]),
-      .din0   (write_data[macro / 2]),
-      .rdata0 (unused_rdata0),
-      .csb1   (read_select_n[macro]),
-      .addr1  (read_address[macro / 2]),
-      .rdata1 (read_data[macro])
+    edi_sram_512x32 #(.PORT0_READS(1'b0)) u_sram (
+      .clk     (clk),
+      .scan_en (scan_en),
+      .csb0    (write_select_n[macro]),
+      .web0    (1'b0),
+      .wmask0  (4'hf),
+      .addr0   (write_address[macro / 2]),
+      .din0    (write_data[macro / 2]),
+      .rdata0  (unused_rdata0),
+      .csb1    (read_select_n[macro]),
+      .addr1   (read_address[macro / 2]),
+      .rdata1  (read_data[macro])
     );
   end
 
@@ -450,9 +479,18 @@ module edi_out_reorder
 
   assign output_pop = pixel_valid && pixel_ready;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[2]) begin
-      output_entries[output_write_pointer] <= {stage_row_first[2], selected_data};
+  for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_output
+    logic output_clk;
+
+    edi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_valid[2] && (output_write_pointer == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      output_entries[entry] <= {stage_row_first[2], selected_data};
     end
   end
 

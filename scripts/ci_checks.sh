@@ -26,6 +26,8 @@ step() {
 step signoff-function make signoff-function
 step synthesis make synth
 step xcheck-rtl make xcheck
+step sram-unit make sram-unit
+step sram-unit-fails make test-sram-unit
 step xcheck-netlist make xcheck-netlist
 step frame-rate make rate
 step frame-rate-fails make test-rate

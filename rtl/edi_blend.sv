@@ -258,6 +258,23 @@ module edi_blend
 
   assign use_poly = mix_flag || !back_cfg.edi_enable;
 
+  // BLEND STAGE CLOCKS
+  // Only the mix cycles of D, V and H carry a job, so the stage that a job reaches k cycles after its mix loads
+  // only k cycles after one of them. The slot repeats every SLOT cycles, so the same enable returns after SLOT
+  // stages, and those stages share a gate.
+  localparam int STAGE_GATES = (SLOT < BLEND_LATENCY) ? SLOT : BLEND_LATENCY;
+
+  logic [STAGE_GATES-1:0] stage_clk;
+
+  for (genvar delay = 0; delay < STAGE_GATES; delay++) begin : g_stage_gate
+    edi_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (phase[(D_MIX + delay) % SLOT] || phase[(V_MIX + delay) % SLOT] || phase[(H_MIX + delay) % SLOT]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[delay])
+    );
+  end
+
   always_comb begin
     for (int component = 0; component < 3; component++) begin
       difference[component] = {1'b0, apply_result[10 * component +: 10]} - {1'b0, mix_poly[10 * component +: 10]};
@@ -267,19 +284,19 @@ module edi_blend
   assign luma_forward = {1'b0, apply_result[9:0]} - {1'b0, mix_poly[9:0]};
   assign luma_backward = {1'b0, mix_poly[9:0]} - {1'b0, apply_result[9:0]};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     difference_held[1] <= use_poly ? '0 : difference;
     magnitude <= luma_forward[10] ? luma_backward[9:0] : luma_forward[9:0];
     poly_held[1] <= mix_poly;
   end
 
   for (genvar stage = 2; stage <= 8; stage++) begin : g_carry
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
       poly_held[stage] <= poly_held[stage - 1];
     end
 
     if (stage <= 7) begin : g_difference
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
         difference_held[stage] <= difference_held[stage - 1];
       end
     end
@@ -288,7 +305,7 @@ module edi_blend
   // CURVE
   assign slope_product = back_cfg.blend_slope * magnitude;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1 % SLOT]) begin
     scaled <= slope_product[25:8];
   end
 
@@ -298,7 +315,7 @@ module edi_blend
   assign scaled_beyond = (scaled > 18'd2266);
   assign scaled_low = scaled[11:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2 % SLOT]) begin
     if (scaled >= 18'd1242) begin
       curve_held[3] <= 11'd0;
       lower_held[3] <= 10'd62;
@@ -345,7 +362,7 @@ module edi_blend
     assign next_upper = (curve + upper - DELTA) >>> 1;
     assign next_lower = (limited + lower_raised) >>> 1;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
       curve_held[stage] <= limited[10:0];
       upper_held[stage] <= next_upper[11:0];
       lower_held[stage] <= next_lower[9:0];
@@ -355,7 +372,7 @@ module edi_blend
   // CONFIDENCE
   // After the last iteration the curve never lies below the lower bound, and the final clamp to 0..1024
   // never acts (every slope and difference leaves the result within 80..1023), so neither is built.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6 % SLOT]) begin
     if (signed'({2'b00, curve_held[6]}) < 13'(upper_held[6])) begin
       confidence <= curve_held[6][9:0];
     end else if (upper_held[6] < signed'({2'b00, lower_held[6]})) begin
@@ -366,7 +383,7 @@ module edi_blend
   end
 
   // BLEND
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7 % SLOT]) begin
     for (int component = 0; component < 3; component++) begin
       weighted[component] <= signed'({1'b0, confidence}) * signed'(difference_held[7][component]);
     end
@@ -379,7 +396,7 @@ module edi_blend
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[8 % SLOT]) begin
     for (int component = 0; component < 3; component++) begin
       blend_result[10 * component +: 10] <= blend_sum[component][19:10];
     end

@@ -3,19 +3,20 @@ module edi_reciprocal (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               valid,
+  input  logic [6:0]         step_clk,   // gated clocks that rise 0 to 6 cycles after valid
   input  logic signed [19:0] pivot,
   output logic        [15:0] mantissa,   // 1 / (pivot / 2^16) = mantissa * 2^-exponent
   output logic        [4:0]  exponent
 );
 
   // CONTROL
-  logic [6:1] valid_delay;
+  logic [3:1] valid_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[5:1], valid};
+      valid_delay <= {valid_delay[2:1], valid};
     end
   end
 
@@ -35,11 +36,9 @@ module edi_reciprocal (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (valid) begin
-      pivot_q <= clamped;
-      exponent_q <= leading;
-    end
+  always_ff @(posedge step_clk[0]) begin
+    pivot_q <= clamped;
+    exponent_q <= leading;
   end
 
   // NORMALISE TO 16 BITS
@@ -48,10 +47,8 @@ module edi_reciprocal (
 
   assign normalised = pivot_q << (5'd18 - exponent_q);
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[1]) begin
-      mantissa_in <= normalised[18:3];
-    end
+  always_ff @(posedge step_clk[1]) begin
+    mantissa_in <= normalised[18:3];
   end
 
   // SEED TABLE
@@ -127,10 +124,8 @@ module edi_reciprocal (
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[2]) begin
-      seed <= seed_next;
-    end
+  always_ff @(posedge step_clk[2]) begin
+    seed <= seed_next;
   end
 
   // SHARED MULTIPLIER
@@ -152,10 +147,8 @@ module edi_reciprocal (
 
   assign product = {8'd0, partial_low} + {partial_high, 8'd0};
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[4]) begin
-      product_high <= product[31:16];
-    end
+  always_ff @(posedge step_clk[4]) begin
+    product_high <= product[31:16];
   end
 
   // NEWTON STEP
@@ -165,14 +158,13 @@ module edi_reciprocal (
 
   assign refined = {1'b0, seed, 16'd0} - {9'd0, partial_low} - {1'b0, partial_high, 8'd0};
 
-  always_ff @(posedge clk) begin
-    if (valid_delay[5]) begin
-      exponent_hold <= exponent_q;
-    end
-    if (valid_delay[6]) begin
-      mantissa <= refined[30:15];
-      exponent <= exponent_hold;
-    end
+  always_ff @(posedge step_clk[5]) begin
+    exponent_hold <= exponent_q;
+  end
+
+  always_ff @(posedge step_clk[6]) begin
+    mantissa <= refined[30:15];
+    exponent <= exponent_hold;
   end
 
 endmodule

@@ -69,6 +69,27 @@ module edi_solver_lane (
     .gated_clk   (gated_clk)
   );
 
+  // LOAD CLOCKS
+  // A register that loads in one phase of the solve takes that phase's gated clock, so it is clocked once per
+  // solve, and the reciprocals take the clocks of their steps from here. Every phase that loads lies within busy.
+  // No register loads in phases 58 and 61, so they have no gate.
+  localparam logic [OUTPUT_LOAD:0] LOAD_PHASES = ~(((OUTPUT_LOAD + 1)'(1) << 58) | ((OUTPUT_LOAD + 1)'(1) << 61));
+
+  logic [OUTPUT_LOAD:0] load_clk;
+
+  for (genvar step = 0; step <= OUTPUT_LOAD; step++) begin : g_load_gate
+    if (LOAD_PHASES[step]) begin : g_gate
+      edi_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (at[step]),
+        .test_enable (scan_en),
+        .gated_clk   (load_clk[step])
+      );
+    end else begin : g_idle
+      assign load_clk[step] = 1'b0;
+    end
+  end
+
   // SHARED EXPONENT
   logic [23:0]       combined;
   logic [4:0]        leading;
@@ -89,12 +110,10 @@ module edi_solver_lane (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      terms_q <= terms;
-      shift_q <= 5'd23 - leading;
-      cond_shift_q <= cond_shift;
-    end
+  always_ff @(posedge load_clk[0]) begin
+    terms_q <= terms;
+    shift_q <= 5'd23 - leading;
+    cond_shift_q <= cond_shift;
   end
 
   // NORMALISE TO 16 BITS
@@ -132,50 +151,56 @@ module edi_solver_lane (
   logic [15:0] rhs2 [3];
   logic [15:0] rhs3 [3];
 
-  always_ff @(posedge gated_clk) begin
-    if (at[1]) begin
-      r00 <= normal[0];
-      r11 <= normal[1];
-      r22 <= normal[2];
+  always_ff @(posedge load_clk[1]) begin
+    r00 <= normal[0];
+    r11 <= normal[1];
+    r22 <= normal[2];
+  end
+
+  always_ff @(posedge load_clk[2]) begin
+    r33 <= normal[0];
+    l21[0] <= normal[1];
+    rhs2[0] <= normal[2];
+  end
+
+  always_ff @(posedge load_clk[3]) begin
+    l10[0] <= normal[0];
+    l31[0] <= normal[1];
+    rhs0[0] <= normal[2];
+  end
+
+  always_ff @(posedge load_clk[4]) begin
+    l20[0] <= normal[0];
+    rhs3[0] <= normal[1];
+  end
+
+  always_ff @(posedge load_clk[5]) begin
+    l30[0] <= normal[0];
+    rhs1[0] <= normal[1];
+    l32[0] <= normal[2];
+  end
+
+  for (genvar copy = 1; copy < 3; copy++) begin : g_term_copy
+    always_ff @(posedge load_clk[2 + 5 * copy]) begin
+      l21[copy] <= l21[copy-1];
+      rhs2[copy] <= rhs2[copy-1];
     end
-    if (at[2]) begin
-      r33 <= normal[0];
-      l21[0] <= normal[1];
-      rhs2[0] <= normal[2];
+
+    always_ff @(posedge load_clk[3 + 5 * copy]) begin
+      l10[copy] <= l10[copy-1];
+      l31[copy] <= l31[copy-1];
+      rhs0[copy] <= rhs0[copy-1];
     end
-    if (at[3]) begin
-      l10[0] <= normal[0];
-      l31[0] <= normal[1];
-      rhs0[0] <= normal[2];
+
+    always_ff @(posedge load_clk[4 + 5 * copy]) begin
+      l20[copy] <= l20[copy-1];
+      rhs3[copy] <= rhs3[copy-1];
     end
-    if (at[4]) begin
-      l20[0] <= normal[0];
-      rhs3[0] <= normal[1];
-    end
-    if (at[5]) begin
-      l30[0] <= normal[0];
-      rhs1[0] <= normal[1];
-      l32[0] <= normal[2];
-    end
-    for (int i = 1; i < 3; i++) begin
-      if (at[3 + 5 * i]) begin
-        l10[i] <= l10[i-1];
-        l31[i] <= l31[i-1];
-        rhs0[i] <= rhs0[i-1];
-      end
-      if (at[2 + 5 * i]) begin
-        l21[i] <= l21[i-1];
-        rhs2[i] <= rhs2[i-1];
-      end
-      if (at[4 + 5 * i]) begin
-        l20[i] <= l20[i-1];
-        rhs3[i] <= rhs3[i-1];
-      end
-      if (at[5 + 5 * i]) begin
-        l30[i] <= l30[i-1];
-        rhs1[i] <= rhs1[i-1];
-        l32[i] <= l32[i-1];
-      end
+
+    always_ff @(posedge load_clk[5 + 5 * copy]) begin
+      l30[copy] <= l30[copy-1];
+      rhs1[copy] <= rhs1[copy-1];
+      l32[copy] <= l32[copy-1];
     end
   end
 
@@ -187,33 +212,36 @@ module edi_solver_lane (
   logic [16:0] d22 [3];
   logic [16:0] d33 [3];
 
-  always_ff @(posedge gated_clk) begin
-    if (at[3]) begin
-      trace <= 18'(r00) + 18'(r11) + 18'(r22) + 18'(r33);
+  always_ff @(posedge load_clk[3]) begin
+    trace <= 18'(r00) + 18'(r11) + 18'(r22) + 18'(r33);
+  end
+
+  always_ff @(posedge load_clk[4]) begin
+    pivot_first <= 17'(r00) + 17'(trace[17:10]);
+    threshold[0] <= trace >> cond_shift_q;
+  end
+
+  always_ff @(posedge load_clk[6]) begin
+    d11[0] <= 17'(r11) + 17'(trace[17:10]);
+    d22[0] <= 17'(r22) + 17'(trace[17:10]);
+    d33[0] <= 17'(r33) + 17'(trace[17:10]);
+  end
+
+  for (genvar copy = 1; copy < 8; copy++) begin : g_threshold_copy
+    always_ff @(posedge load_clk[4 + 5 * copy]) begin
+      threshold[copy] <= threshold[copy-1];
     end
-    if (at[4]) begin
-      pivot_first <= 17'(r00) + 17'(trace[17:10]);
-      threshold[0] <= trace >> cond_shift_q;
+  end
+
+  for (genvar copy = 1; copy < 3; copy++) begin : g_diagonal_copy
+    always_ff @(posedge load_clk[6 + 5 * copy]) begin
+      d22[copy] <= d22[copy-1];
+      d33[copy] <= d33[copy-1];
     end
-    if (at[6]) begin
-      d11[0] <= 17'(r11) + 17'(trace[17:10]);
-      d22[0] <= 17'(r22) + 17'(trace[17:10]);
-      d33[0] <= 17'(r33) + 17'(trace[17:10]);
-    end
-    for (int i = 1; i < 8; i++) begin
-      if (at[4 + 5 * i]) begin
-        threshold[i] <= threshold[i-1];
-      end
-    end
-    for (int i = 1; i < 3; i++) begin
-      if (at[6 + 5 * i]) begin
-        d22[i] <= d22[i-1];
-        d33[i] <= d33[i-1];
-      end
-    end
-    if (at[11]) begin
-      d11[1] <= d11[0];
-    end
+  end
+
+  always_ff @(posedge load_clk[11]) begin
+    d11[1] <= d11[0];
   end
 
   // MULTIPLIER RESULTS
@@ -236,6 +264,7 @@ module edi_solver_lane (
       .clk      (gated_clk),
       .rst_n    (rst_n),
       .valid    (at[PIVOT_TIME[step]]),
+      .step_clk (load_clk[PIVOT_TIME[step] +: 7]),
       .pivot    (pivot[step]),
       .mantissa (mantissa[step]),
       .exponent (exponent[step])
@@ -250,35 +279,30 @@ module edi_solver_lane (
   logic flag_third [3];
   logic flag_final [FLAG_FINAL];
 
-  always_ff @(posedge gated_clk) begin
-    if (at[5]) begin
-      flag_first[0] <= (trace < 18'd16384) || (21'(pivot[0]) <= $signed({3'd0, threshold[hop(4, 5)]}));
-    end
-    if (at[18]) begin
-      flag_second[0] <= flag_first[hop(5, 18)] || (21'(pivot[1]) <= $signed({3'd0, threshold[hop(4, 18)]}));
-    end
-    if (at[31]) begin
-      flag_third[0] <= flag_second[hop(18, 31)] || (21'(pivot[2]) <= $signed({3'd0, threshold[hop(4, 31)]}));
-    end
-    if (at[44]) begin
-      flag_final[0] <= flag_third[hop(31, 44)] || (21'(pivot[3]) <= $signed({3'd0, threshold[hop(4, 44)]}));
-    end
-    for (int i = 1; i < 3; i++) begin
-      if (at[5 + 5 * i]) begin
-        flag_first[i] <= flag_first[i-1];
-      end
-      if (at[18 + 5 * i]) begin
-        flag_second[i] <= flag_second[i-1];
-      end
-      if (at[31 + 5 * i]) begin
-        flag_third[i] <= flag_third[i-1];
-      end
-    end
-    for (int i = 1; i < FLAG_FINAL; i++) begin
-      if (at[44 + 5 * i]) begin
-        flag_final[i] <= flag_final[i-1];
-      end
-    end
+  always_ff @(posedge load_clk[5]) begin
+    flag_first[0] <= (trace < 18'd16384) || (21'(pivot[0]) <= $signed({3'd0, threshold[hop(4, 5)]}));
+  end
+
+  always_ff @(posedge load_clk[18]) begin
+    flag_second[0] <= flag_first[hop(5, 18)] || (21'(pivot[1]) <= $signed({3'd0, threshold[hop(4, 18)]}));
+  end
+
+  always_ff @(posedge load_clk[31]) begin
+    flag_third[0] <= flag_second[hop(18, 31)] || (21'(pivot[2]) <= $signed({3'd0, threshold[hop(4, 31)]}));
+  end
+
+  always_ff @(posedge load_clk[44]) begin
+    flag_final[0] <= flag_third[hop(31, 44)] || (21'(pivot[3]) <= $signed({3'd0, threshold[hop(4, 44)]}));
+  end
+
+  for (genvar copy = 1; copy < 3; copy++) begin : g_flag_copy
+    always_ff @(posedge load_clk[5 + 5 * copy]) flag_first[copy] <= flag_first[copy-1];
+    always_ff @(posedge load_clk[18 + 5 * copy]) flag_second[copy] <= flag_second[copy-1];
+    always_ff @(posedge load_clk[31 + 5 * copy]) flag_third[copy] <= flag_third[copy-1];
+  end
+
+  for (genvar copy = 1; copy < FLAG_FINAL; copy++) begin : g_flag_final_copy
+    always_ff @(posedge load_clk[44 + 5 * copy]) flag_final[copy] <= flag_final[copy-1];
   end
 
   // FACTORS, UPDATES AND SCALED RIGHT-HAND SIDES
@@ -312,71 +336,78 @@ module edi_solver_lane (
   logic signed [17:0] w2 [W2_COPIES];
   logic signed [17:0] w1 [W1_COPIES];
 
-  always_ff @(posedge gated_clk) begin
-    if (at[15]) f10[0] <= result[0][17:0];
-    if (at[16]) f20[0] <= result[0][17:0];
-    if (at[17]) f30[0] <= result[0][17:0];
-    if (at[19]) s0[0] <= result[0][17:0];
-    if (at[18]) rhs1_step1[0] <= result[1][19:0];
-    if (at[19]) rhs2_step1[0] <= result[1][19:0];
-    if (at[20]) rhs3_step1[0] <= result[1][19:0];
-    if (at[19]) l21_step1[0] <= result[2][19:0];
-    if (at[20]) l31_step1[0] <= result[2][19:0];
-    if (at[21]) l22_step1[0] <= result[2][19:0];
-    if (at[22]) l32_step1[0] <= result[2][19:0];
-    if (at[23]) l33_step1[0] <= result[2][19:0];
-    if (at[28]) f21[0] <= result[3][17:0];
-    if (at[29]) f31[0] <= result[3][17:0];
-    if (at[30]) s1[0] <= result[3][17:0];
-    if (at[32]) rhs2_step2[0] <= result[3][19:0];
-    if (at[32]) l32_step2[0] <= result[4][19:0];
-    if (at[33]) l33_step2[0] <= result[4][19:0];
-    if (at[34]) rhs3_step2[0] <= result[4][19:0];
-    if (at[41]) f32[0] <= result[5][17:0];
-    if (at[42]) s2[0] <= result[5][17:0];
-    if (at[45]) rhs3_step3[0] <= result[5][19:0];
-    if (at[54]) w3[0] <= result[6][17:0];
-    if (at[57]) w2[0] <= result[6][17:0];
-    if (at[60]) w1[0] <= result[7][17:0];
-    for (int i = 1; i < 9; i++) begin
-      if (at[15 + 5 * i]) f10[i] <= f10[i-1];
-      if (at[16 + 5 * i]) f20[i] <= f20[i-1];
-    end
-    for (int i = 1; i < 8; i++) begin
-      if (at[17 + 5 * i]) f30[i] <= f30[i-1];
-      if (at[19 + 5 * i]) s0[i] <= s0[i-1];
-    end
-    for (int i = 1; i < 3; i++) begin
-      if (at[18 + 5 * i]) rhs1_step1[i] <= rhs1_step1[i-1];
-      if (at[19 + 5 * i]) rhs2_step1[i] <= rhs2_step1[i-1];
-      if (at[20 + 5 * i]) rhs3_step1[i] <= rhs3_step1[i-1];
-      if (at[41 + 5 * i]) f32[i] <= f32[i-1];
-      if (at[42 + 5 * i]) s2[i] <= s2[i-1];
-    end
-    if (at[24]) l21_step1[1] <= l21_step1[0];
-    if (at[25]) l31_step1[1] <= l31_step1[0];
-    if (at[26]) l22_step1[1] <= l22_step1[0];
-    if (at[27]) l32_step1[1] <= l32_step1[0];
-    if (at[28]) l33_step1[1] <= l33_step1[0];
-    for (int i = 1; i < 6; i++) begin
-      if (at[28 + 5 * i]) f21[i] <= f21[i-1];
-      if (at[29 + 5 * i]) f31[i] <= f31[i-1];
-      if (at[30 + 5 * i]) s1[i] <= s1[i-1];
-    end
-    if (at[37]) rhs2_step2[1] <= rhs2_step2[0];
-    if (at[37]) l32_step2[1] <= l32_step2[0];
-    if (at[38]) l33_step2[1] <= l33_step2[0];
-    if (at[39]) rhs3_step2[1] <= rhs3_step2[0];
-    if (at[50]) rhs3_step3[1] <= rhs3_step3[0];
-    for (int i = 1; i < W3_COPIES; i++) begin
-      if (at[54 + 5 * i]) w3[i] <= w3[i-1];
-    end
-    for (int i = 1; i < W2_COPIES; i++) begin
-      if (at[57 + 5 * i]) w2[i] <= w2[i-1];
-    end
-    for (int i = 1; i < W1_COPIES; i++) begin
-      if (at[60 + 5 * i]) w1[i] <= w1[i-1];
-    end
+  always_ff @(posedge load_clk[15]) f10[0] <= result[0][17:0];
+  always_ff @(posedge load_clk[16]) f20[0] <= result[0][17:0];
+  always_ff @(posedge load_clk[17]) f30[0] <= result[0][17:0];
+  always_ff @(posedge load_clk[19]) s0[0] <= result[0][17:0];
+  always_ff @(posedge load_clk[18]) rhs1_step1[0] <= result[1][19:0];
+  always_ff @(posedge load_clk[19]) rhs2_step1[0] <= result[1][19:0];
+  always_ff @(posedge load_clk[20]) rhs3_step1[0] <= result[1][19:0];
+  always_ff @(posedge load_clk[19]) l21_step1[0] <= result[2][19:0];
+  always_ff @(posedge load_clk[20]) l31_step1[0] <= result[2][19:0];
+  always_ff @(posedge load_clk[21]) l22_step1[0] <= result[2][19:0];
+  always_ff @(posedge load_clk[22]) l32_step1[0] <= result[2][19:0];
+  always_ff @(posedge load_clk[23]) l33_step1[0] <= result[2][19:0];
+  always_ff @(posedge load_clk[28]) f21[0] <= result[3][17:0];
+  always_ff @(posedge load_clk[29]) f31[0] <= result[3][17:0];
+  always_ff @(posedge load_clk[30]) s1[0] <= result[3][17:0];
+  always_ff @(posedge load_clk[32]) rhs2_step2[0] <= result[3][19:0];
+  always_ff @(posedge load_clk[32]) l32_step2[0] <= result[4][19:0];
+  always_ff @(posedge load_clk[33]) l33_step2[0] <= result[4][19:0];
+  always_ff @(posedge load_clk[34]) rhs3_step2[0] <= result[4][19:0];
+  always_ff @(posedge load_clk[41]) f32[0] <= result[5][17:0];
+  always_ff @(posedge load_clk[42]) s2[0] <= result[5][17:0];
+  always_ff @(posedge load_clk[45]) rhs3_step3[0] <= result[5][19:0];
+  always_ff @(posedge load_clk[54]) w3[0] <= result[6][17:0];
+  always_ff @(posedge load_clk[57]) w2[0] <= result[6][17:0];
+  always_ff @(posedge load_clk[60]) w1[0] <= result[7][17:0];
+
+  for (genvar copy = 1; copy < 9; copy++) begin : g_first_factor_copy
+    always_ff @(posedge load_clk[15 + 5 * copy]) f10[copy] <= f10[copy-1];
+    always_ff @(posedge load_clk[16 + 5 * copy]) f20[copy] <= f20[copy-1];
+  end
+
+  for (genvar copy = 1; copy < 8; copy++) begin : g_first_scaled_copy
+    always_ff @(posedge load_clk[17 + 5 * copy]) f30[copy] <= f30[copy-1];
+    always_ff @(posedge load_clk[19 + 5 * copy]) s0[copy] <= s0[copy-1];
+  end
+
+  for (genvar copy = 1; copy < 3; copy++) begin : g_step_copy
+    always_ff @(posedge load_clk[18 + 5 * copy]) rhs1_step1[copy] <= rhs1_step1[copy-1];
+    always_ff @(posedge load_clk[19 + 5 * copy]) rhs2_step1[copy] <= rhs2_step1[copy-1];
+    always_ff @(posedge load_clk[20 + 5 * copy]) rhs3_step1[copy] <= rhs3_step1[copy-1];
+    always_ff @(posedge load_clk[41 + 5 * copy]) f32[copy] <= f32[copy-1];
+    always_ff @(posedge load_clk[42 + 5 * copy]) s2[copy] <= s2[copy-1];
+  end
+
+  always_ff @(posedge load_clk[24]) l21_step1[1] <= l21_step1[0];
+  always_ff @(posedge load_clk[25]) l31_step1[1] <= l31_step1[0];
+  always_ff @(posedge load_clk[26]) l22_step1[1] <= l22_step1[0];
+  always_ff @(posedge load_clk[27]) l32_step1[1] <= l32_step1[0];
+  always_ff @(posedge load_clk[28]) l33_step1[1] <= l33_step1[0];
+
+  for (genvar copy = 1; copy < 6; copy++) begin : g_second_factor_copy
+    always_ff @(posedge load_clk[28 + 5 * copy]) f21[copy] <= f21[copy-1];
+    always_ff @(posedge load_clk[29 + 5 * copy]) f31[copy] <= f31[copy-1];
+    always_ff @(posedge load_clk[30 + 5 * copy]) s1[copy] <= s1[copy-1];
+  end
+
+  always_ff @(posedge load_clk[37]) rhs2_step2[1] <= rhs2_step2[0];
+  always_ff @(posedge load_clk[37]) l32_step2[1] <= l32_step2[0];
+  always_ff @(posedge load_clk[38]) l33_step2[1] <= l33_step2[0];
+  always_ff @(posedge load_clk[39]) rhs3_step2[1] <= rhs3_step2[0];
+  always_ff @(posedge load_clk[50]) rhs3_step3[1] <= rhs3_step3[0];
+
+  for (genvar copy = 1; copy < W3_COPIES; copy++) begin : g_w3_copy
+    always_ff @(posedge load_clk[54 + 5 * copy]) w3[copy] <= w3[copy-1];
+  end
+
+  for (genvar copy = 1; copy < W2_COPIES; copy++) begin : g_w2_copy
+    always_ff @(posedge load_clk[57 + 5 * copy]) w2[copy] <= w2[copy-1];
+  end
+
+  for (genvar copy = 1; copy < W1_COPIES; copy++) begin : g_w1_copy
+    always_ff @(posedge load_clk[60 + 5 * copy]) w1[copy] <= w1[copy-1];
   end
 
   // MULTIPLIER OPERANDS
@@ -562,23 +593,19 @@ module edi_solver_lane (
     assign w0 = result[7][17:0];
   end else begin : g_w0_chain
     logic signed [17:0] w0_copy [hop(63, OUTPUT_LOAD) + 1];
-    always_ff @(posedge gated_clk) begin
-      if (at[63]) w0_copy[0] <= result[7][17:0];
-      for (int i = 1; i < hop(63, OUTPUT_LOAD) + 1; i++) begin
-        if (at[63 + 5 * i]) w0_copy[i] <= w0_copy[i-1];
-      end
+    always_ff @(posedge load_clk[63]) w0_copy[0] <= result[7][17:0];
+    for (genvar copy = 1; copy < hop(63, OUTPUT_LOAD) + 1; copy++) begin : g_w0_copy
+      always_ff @(posedge load_clk[63 + 5 * copy]) w0_copy[copy] <= w0_copy[copy-1];
     end
     assign w0 = w0_copy[hop(63, OUTPUT_LOAD)];
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (at[OUTPUT_LOAD]) begin
-      weights[0] <= w0;
-      weights[1] <= w1[hop(60, OUTPUT_LOAD)];
-      weights[2] <= w2[hop(57, OUTPUT_LOAD)];
-      weights[3] <= w3[hop(54, OUTPUT_LOAD)];
-      flag <= flag_final[hop(44, OUTPUT_LOAD)];
-    end
+  always_ff @(posedge load_clk[OUTPUT_LOAD]) begin
+    weights[0] <= w0;
+    weights[1] <= w1[hop(60, OUTPUT_LOAD)];
+    weights[2] <= w2[hop(57, OUTPUT_LOAD)];
+    weights[3] <= w3[hop(54, OUTPUT_LOAD)];
+    flag <= flag_final[hop(44, OUTPUT_LOAD)];
   end
 
 endmodule

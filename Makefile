@@ -83,7 +83,7 @@ $(BUILD)/place/inputs: FORCE $(PDN).odb
 	$(call record_inputs,$(PDN).odb flow/setup.tcl flow/padding.tcl flow/place.tcl $(FUNC_SDC) $(SCAN_STITCH),$(SCAN_STITCH) $(LAYOUT_SETTINGS))
 
 $(BUILD)/cts/inputs: FORCE $(PLACE).odb
-	$(call record_inputs,$(PLACE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/cts.tcl $(FUNC_SDC),)
+	$(call record_inputs,$(PLACE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/clock_structure.tcl flow/cts.tcl $(FUNC_SDC),)
 
 $(BUILD)/groute/inputs: FORCE $(CTS).odb
 	$(call record_inputs,$(CTS).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl $(ROUTE_HOOKS) flow/global_route.tcl $(FUNC_SDC),)

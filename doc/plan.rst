@@ -254,6 +254,56 @@ reservation covers its pages completely. Pages return when their last word has b
 point ever stalls, so records in flight always have a page. The pool never deadlocks, because rows are reserved in
 output order and the oldest row can always be read up to its write front, which returns pages.
 
+Port clocks
+~~~~~~~~~~~
+
+Each port of a macro is clocked only in the cycles that select it. The wrapper puts a clock gate
+(``edi_clock_gate``) in front of each used port, enabled by the inverted chip select, with ``scan_en`` as its test
+enable. Port 1 of the line ring and of the diagonal buffer is never used, so its clock, chip select and address
+are tied off. The chip selects of all three groups come straight from registers on the ungated clock, so each is
+stable from shortly after one rising edge to the next. The gate's latch is open while the clock is low and takes
+the select in the second half of the cycle, so it passes exactly the rising edge at which the macro samples a low
+select. An edge that would have found the select high is the one that is dropped, and the macro does nothing at
+such an edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Group
+     - Port clock
+     - Edge passed to the macro
+     - Edge at which read data is taken
+   * - Line ring
+     - port 0 gated, port 1 tied low
+     - the end of slot phase 1 for a read of the column's half, the end of phase 2 for the write of the new pixel
+     - the end of slot phase 2, so the window reads it in phase 3
+   * - Diagonal buffer
+     - port 0 gated, port 1 tied low
+     - the end of the cycle after a lookup (read) or a store (write)
+     - the end of the following cycle
+   * - Output pool
+     - both ports gated
+     - port 0 at the end of a write cycle, port 1 at the end of a read issue cycle
+     - port 1 only, the end of the following cycle
+
+The read data registers beside the macro are gated too. The macro drives ``dout`` after the falling edge of the
+access cycle, and the kit's model makes it unknown shortly after the port's next rising edge. A register behind
+the macro (``port0_taken``, ``port1_taken``) remembers that the port was selected, and its gate lets the read data
+register take ``dout`` at the rising edge that ends the cycle after the access, the same edge as before the ports
+were gated. In every other cycle the register holds, so read data stays valid until the next access instead of
+turning unknown. Nothing in the design reads it outside the cycle it was loaded for.
+
+In scan shift ``scan_en`` opens every gate, so the macros and read data registers see every edge of
+``scan_clk``, as before. A reset clears the select registers to high asynchronously, so a port is not clocked
+again after the first rising edge of the reset. An access whose edge came before the reset still completes,
+because the macro latched its inputs at that edge.
+
+The unit bench ``tests/unit/sram_wrapper_tb.sv`` (``make sram-unit``) compares both wrapper variants with the
+macro clocked at every edge, for a read in the first cycle after an idle stretch, a write followed at once by a
+read of the same word, a reset in the middle of traffic in either half of the cycle, scan shift with the selects
+high, and random traffic.
+
 Clocking and reset
 ------------------
 
@@ -275,15 +325,89 @@ Clocking and reset
      - shift
 
 A mux at the clock root (``edi_clock_mux``) selects scan_clk when ``test_mode`` is 1. All registers are
-rising-edge. One tree serves the whole block, with its trunk on met3 and met4, a branch down each SRAM channel, and
-a balanced branch along the north edge that keeps the stream port registers within 0.25 ns of the mean arrival.
-Skew over all registers and macro clock pins must stay within 0.6 ns.
+rising-edge. Skew over all registers and macro clock pins must stay within 0.6 ns, the stream port registers within
+0.25 ns of the mean arrival, and the mean insertion delay at the slow corner within 5.0 ns, so that the chip
+balances against a short tree and the 5% OCV derate acts on as little unshared delay as possible.
 
-The tree builder balances on placement estimates, and routed and extracted the same tree read about 0.5 ns of
-skew at the slow corner. The functional ECO round therefore balances the routed tree again to 0.3 ns with the
-kit's extraction rules. On the release layout ``make skew`` gives 0.391 ns at the slow corner and 0.188 ns at the
-fast one, the stream port registers within 0.120 ns of the mean, and a mean insertion delay of 6.40 ns and 2.52 ns,
-72% and 28% of the period. The margin to the skew limit is 0.21 ns, and to the port register bound 0.13 ns.
+Clock tree
+~~~~~~~~~~
+
+The upper levels are drawn by the flow (``flow/clock_structure.tcl``) and the tree builder grows only the levels
+below them. Release 1.0 let the builder grow one tree from the root mux at the west edge over the whole 3.5 mm band:
+its mean insertion delay was 6.40 ns at the slow corner, 72% of the period, in 13 to 15 stages.
+
+Structure, from the root:
+
+#. The root mux (``edi_clock_mux``) beside the west-edge clock pins.
+#. One trunk driver (``clock_trunk_0``, clkbuf_16) beside the mux. Its net runs along the middle row of the band,
+   where the flow holds clock trunks to met3 and met4 at twice the spacing, to the two nodes.
+#. Two nodes (``clock_node_0_0`` and ``clock_node_0_1``, clkbuf_16) at a quarter and three quarters of the band's
+   width, each driving the drivers of two regions, 437 um on either side.
+#. Four region drivers (``clock_region_0`` to ``_3``, clkbuf_16) at the middle of each quarter of the band, at the
+   height of the band's middle row.
+#. Below each region driver, the builder's tree, with leaf clusters of up to 32 sinks and buffers up to 800 um
+   apart, to the registers, the macro clock pins and the clock gates of its quarter.
+#. Each clock gate is copied for each bank of its registers, at most 24 registers within 100 um of each other, and
+   each copy stands at the middle of its bank. A gate's registers in one region then hang on one short net, and
+   the gate, not a leaf buffer, is their last stage.
+
+The drawn cells are fixed and kept from sizing, and the builder leaves their nets alone. A node at the middle of
+the band would only join the two nodes and add a stage, so the trunk driver drives them itself.
+
+Expected insertion delay at the slow corner (ss_100C_1v60), before layout. A clkbuf_16 stage with local loads
+takes about 0.4 ns at this corner, and a stage that drives a long met3/met4 net about 0.7 to 0.8 ns, most of it the
+slow input slew at its far end; the wire's own RC is small beside the cell delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 24 30
+
+   * - Stage
+     - Wire driven
+     - Expected delay (ns)
+   * - clock port and root mux (mux2_4)
+     - short
+     - 0.37
+   * - trunk driver
+     - 2,620 um to the far node, both nodes on one net
+     - 0.75
+   * - node
+     - 2 x 437 um
+     - 0.75
+   * - region driver
+     - builder's root
+     - 0.40
+   * - builder, about 4 to 5 levels for 700 to 1,800 sinks a region in clusters of 32
+     - up to 800 um a level
+     - 1.6 to 2.0
+   * - clock gate copy (sdlclkp), or the builder's balancing delay for ungated sinks
+     - one bank, under 100 um
+     - 0.45
+   * - total at the clock tree stage
+     -
+     - 4.3 to 4.7
+   * - routed wire instead of the placement estimate (release 1.0: +0.26 ns)
+     -
+     - +0.25
+   * - expected mean insertion delay, routed
+     -
+     - 4.55 to 4.95
+
+The skew over the sinks is then set by the four region trees, each balanced by the builder, and by the difference
+between the near and far node on the trunk net, about 0.1 ns; the functional ECO round balances the routed tree
+again to 0.3 ns.
+
+Judged at the clock tree stage and global route before detailed routing, and then on the routed layout. A first
+structure, one trunk net from the mux to both nodes, gave a mean of 4.34 ns at the clock tree stage and 4.46 ns
+at global route (median), but 3.5 mm of wire on one clkbuf_16 ended at 0.8 ns of slew, over the 0.5 ns limit; a
+node at the middle of the band fixed that at 1.7 mm a net but still read 0.55 ns and cost 0.5 ns of delay. The
+structure above keeps every drawn net near 1.3 mm or less and read no slew violation: 4.54 ns mean and 0.42 ns of
+skew at the clock tree stage (laypnr's estimate), and 4.87 ns mean at the slow corner on the routed and extracted
+layout (``make skew``). The routed skew is 0.66 ns, over the 0.6 ns limit: within each quarter the sinks spread
+from 4.55 to 5.2 ns, the latest being read-data registers deep in the SRAM channels behind gate copies, the
+earliest accumulator registers behind lightly loaded copies. The builder balances to the gates' clock pins and
+does not see the delay of each copy into its bank. A skew bound of 0.15 ns at the clock tree stage cut the skew
+estimate to 0.35 ns but raised the mean to 5.08 ns, and its ECO left a trunk net with low wire, so it was not kept.
 
 Clock gates (``edi_clock_gate``, a latch gate with its test enable on ``scan_en``) stop the lanes when no solve is
 in flight, the accumulator and window on empty slots, and the SRAM interface registers when not accessed.

@@ -9,13 +9,22 @@ source [file join [file dirname [info script]] padding.tcl]
 
 set block [ord::get_db_block]
 
-# CLOCK TREE
-# One tree from the root clock mux, the branches behind the clock gates balanced against the rest. The skew bound
-# is well inside the 0.6 ns limit, so that the stream port registers stay near the mean arrival.
+# CLOCK STRUCTURE
+source [file join [file dirname [info script]] clock_structure.tcl]
+detailed_placement
+foreach inst $structure_cells {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+}
+
+# REGION TREES
+# The builder grows one tree below each region driver, the branches behind the gate copies balanced against the
+# rest. Buffers up to 800 um apart and leaf clusters of 32 keep the trees shallow: with the defaults they were three
+# levels deeper. The skew bound leaves half the 0.6 ns limit to routing.
+set_cts_config -skip_nets $structure_nets
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set max_skew 0.2
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -max_skew $max_skew \
-  -apply_ndr none
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -max_skew 0.3 \
+  -distance_between_buffers 800 -sink_clustering_size 32 -apply_ndr none
 
 # TRUNK NETS
 # Trunk nets route at twice the spacing on met3 and met4.

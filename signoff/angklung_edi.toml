@@ -58,3 +58,10 @@ name = "tx_valid_unreset"
 patch = "tests/faults/tx_valid_unreset.patch"
 command = "make xcheck"
 says = "X CHECK FAIL"
+
+# Power on the workload at tt_025C_1v80, after the SRAM port clocks were gated to their accesses and the registers
+# loaded in one phase of a solve were gated to that phase (release 1.1). The SRAM share rests on the macro's typical
+# view, whose clock-pin energy does not depend on the chip select.
+[[goal]]
+figure = "power_mw"
+max = 260

@@ -10,7 +10,7 @@ set clock_cell sky130_fd_sc_hd__clkbuf_16
 set region_count 4
 set bank_size 24
 set bank_span 100
-set trunk_offset 450
+set trunk_offset 380
 
 proc structure_block {} {
   return [ord::get_db_block]

@@ -240,3 +240,23 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 1,594,230 (cells)
      - 12_final_layout.rst
+   * - release 1.0.1, make signoff from a clean checkout
+     - becf93e
+     - sign-off, complete
+     - +0.066
+     - 0
+     - +0.086
+     - n/a
+     - 0
+     - n/a
+     - 13_release_1_0_1.rst
+   * - power and clock work, make signoff from a clean checkout
+     - 5fd0d99
+     - sign-off, complete
+     - +0.112
+     - 0
+     - +0.078
+     - n/a
+     - 0
+     - n/a
+     - 14_power_clock.rst

@@ -20,16 +20,37 @@ has a record in [runs/](runs/README.rst).
 
 ## Status
 
-**The design is not signed off: the die area goal is open.** `make signoff` from a clean checkout of commit
-53bf123 ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`
-([runs/12_final_layout.rst](runs/12_final_layout.rst)). DRC, LVS, timing, electrical, IR drop, mutants and every
-other check passed, as did every project check. The die is 7.72 mm2 against 6.5 mm2, and the starting utilization
-34.5% against 55%, after three outline variants that failed to close (runs/08_outline_attempts.rst); both stand in
-`signoff/pending`. Later commits change documents, checks and the tool layer only, and build the same layout.
+**The design is not signed off.** Release 1.0.1 (commit becf93e, tag v1.0.1) is the last released layout:
+`make signoff` from a clean checkout ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`,
+with only the die area goal open and every project check passing
+([runs/13_release_1_0_1.rst](runs/13_release_1_0_1.rst), which reproduces
+[runs/12_final_layout.rst](runs/12_final_layout.rst) on 53bf123). The die is 7.72 mm2 against 6.5 mm2, and the
+starting utilization 34.5% against 55%, after three outline variants that failed to close
+(runs/08_outline_attempts.rst); both stand in `signoff/pending`. Release 1.0 (bdb2f68, tag v1.0) failed
+electrical ([runs/11_release.rst](runs/11_release.rst)).
 
-Release 1.0 (commit bdb2f68, tag v1.0) failed electrical on 14 slew pins of a constant inverter tree
-([runs/11_release.rst](runs/11_release.rst)). Commit fba485c ties those loads locally in the last ECO stage, and
-that is the layout of the run above.
+Main now holds power and clock work that is **not released**: SRAM port clocks gated to their accesses, registers
+of the lanes, reciprocals, blend and output pool clocked only in the phase that loads them, and a drawn clock
+structure (doc/plan.rst, Port clocks and Clock tree). `make signoff` from a clean checkout of 5fd0d99 ended
+`SIGNOFF FAIL angklung_edi (not signed off): 26 passed; failed: rtl, clocks, electrical; open: goals`
+([runs/14_power_clock.rst](runs/14_power_clock.rst)). Power fell from 371.7 mW to 240.0 mW (goal at most 260
+mW, passed) and the mean insertion delay from 6.40 ns to 4.87 ns at the slow corner, but the routed skew is 0.66 ns
+against 0.6 ns, 8,590 register clock pins exceed the 150 ps clock slew at the typical corner, sign-off's RTL
+reading cannot model the gated pipeline arrays, and the timing models miss m_axis_tready setup by up to 0.087 ns.
+The electrical miss of that run is fixed by 5e5f0e8 (partial sign-off run: electrical 19 of 19, 240.9 mW); the
+others are open. The review of the new sections by one reviewer has not been done.
+
+| figure | before: release 1.0.1, becf93e | after: complete run on 5fd0d99 |
+|---|---|---|
+| power on the workload at tt_025C_1v80 (goal at most 260 mW) | 371.7 mW (SRAM 170.9, clock network 46.3) | 240.0 mW (SRAM 90.0, clock network 44.4) |
+| mean clock insertion delay, func, slow corner (target at most 5.0 ns), make skew | 6.40 ns | 4.87 ns |
+| skew, registers and SRAM clock pins, slow corner (limit 0.6 ns), make skew | 0.389 ns | **0.662 ns (open)** |
+| stream port registers from the mean (limit 0.25 ns), make skew | 0.120 ns | 0.159 ns |
+
+The SRAM power rests on the macro's typical view, whose clock-pin energy does not depend on the chip select, so the
+saving on silicon is likely smaller than the figure shows.
+
+The table below is release 1.0.1's layout, from runs/12 on 53bf123, which runs/13 reproduced.
 
 The figures below come from that run unless the run column says otherwise.
 

@@ -339,24 +339,32 @@ its mean insertion delay was 6.40 ns at the slow corner, 72% of the period, in 1
 Structure, from the root:
 
 #. The root mux (``edi_clock_mux``) beside the west-edge clock pins.
-#. One trunk driver (``clock_trunk_0``, clkbuf_16) beside the mux. Its net runs along the middle row of the band,
-   where the flow holds clock trunks to met3 and met4 at twice the spacing, to the two nodes.
-#. Two nodes (``clock_node_0_0`` and ``clock_node_0_1``, clkbuf_16) at a quarter and three quarters of the band's
-   width, each driving the drivers of two regions, 437 um on either side.
-#. Four region drivers (``clock_region_0`` to ``_3``, clkbuf_16) at the middle of each quarter of the band, at the
-   height of the band's middle row.
+#. One trunk driver (``clock_trunk_0``, clkbuf_16) on the band's middle row, 380 um east of the mux. Its net runs
+   along that row, where the flow holds clock trunks to met3 and met4 at twice the spacing, about 1,360 um to the
+   middle of the band.
+#. Two branch drivers (``clock_branch_0`` and ``_1``, clkbuf_16) at the middle of the band, 12 um either side of
+   it. Each drives the region drivers of its half, 437 um and 1,310 um away.
+#. Four region drivers (``clock_region_0`` to ``_3``, clkbuf_16) at the middle of each quarter of the band, on the
+   band's middle row.
 #. Below each region driver, the builder's tree, with leaf clusters of up to 32 sinks and buffers up to 800 um
-   apart, to the registers, the macro clock pins and the clock gates of its quarter.
-#. Each clock gate is copied for each bank of its registers, at most 24 registers within 100 um of each other, and
-   each copy stands at the middle of its bank. A gate's registers in one region then hang on one short net, and
-   the gate, not a leaf buffer, is their last stage.
+   apart, to the registers, the clock gates and the SRAM port gates of its quarter.
+#. Each clock gate is copied for each bank of its registers, at most 8 registers within 50 um of each other, and
+   each copy stands at the middle of its bank. The copy, not a leaf buffer, is the last stage of its registers.
 
-The drawn cells are fixed and kept from sizing, and the builder leaves their nets alone. A node at the middle of
-the band would only join the two nodes and add a stage, so the trunk driver drives them itself.
+The drawn cells are fixed and kept from sizing, and the builder leaves their nets alone. Every drawn net stays near
+1.3 mm or shorter, because at the slow corner a clkbuf_16 net of 1.7 mm already ends above the 0.5 ns slew limit.
+A driver beside the mux, with one 3.5 mm net to both ends of the band, read 0.8 ns of slew.
+
+The bank size comes from the clock pin slew at the typical corner, which must stay within 150 ps. The strongest
+gate (sdlclkp_4) reaches 150 ps at about 45 fF there. A register's clock pin is about 1.8 fF, and the bank's
+wire adds about 2 fF a register within 50 um, so eight registers make about 30 fF and 110 ps, which leaves room
+for the routed wire. Banks of 24 within 100 um read up to 0.28 ns, and banks of 10 within 60 um 0.146 ns before
+routing. The small banks also even out the delay through the copies, because every copy now drives nearly the
+same load, and that halved the skew that the builder leaves.
 
 Expected insertion delay at the slow corner (ss_100C_1v60), before layout. A clkbuf_16 stage with local loads
 takes about 0.4 ns at this corner, and a stage that drives a long met3/met4 net about 0.7 to 0.8 ns, most of it the
-slow input slew at its far end; the wire's own RC is small beside the cell delay.
+slow input slew at its far end. The wire's own RC is small beside the cell delay.
 
 .. list-table::
    :header-rows: 1
@@ -366,13 +374,13 @@ slow input slew at its far end; the wire's own RC is small beside the cell delay
      - Wire driven
      - Expected delay (ns)
    * - clock port and root mux (mux2_4)
-     - short
+     - 380 um
      - 0.37
    * - trunk driver
-     - 2,620 um to the far node, both nodes on one net
+     - about 1,360 um to both branch drivers
      - 0.75
-   * - node
-     - 2 x 437 um
+   * - branch driver
+     - 437 um and 1,310 um
      - 0.75
    * - region driver
      - builder's root
@@ -380,34 +388,70 @@ slow input slew at its far end; the wire's own RC is small beside the cell delay
    * - builder, about 4 to 5 levels for 700 to 1,800 sinks a region in clusters of 32
      - up to 800 um a level
      - 1.6 to 2.0
-   * - clock gate copy (sdlclkp), or the builder's balancing delay for ungated sinks
-     - one bank, under 100 um
-     - 0.45
+   * - clock gate copy (sdlclkp_4, 8 registers), or the builder's balancing delay for ungated sinks
+     - one bank, under 50 um
+     - 0.35
    * - total at the clock tree stage
      -
-     - 4.3 to 4.7
+     - 4.2 to 4.6
    * - routed wire instead of the placement estimate (release 1.0: +0.26 ns)
      -
-     - +0.25
+     - +0.25 to +0.35
    * - expected mean insertion delay, routed
      -
-     - 4.55 to 4.95
+     - 4.45 to 4.95
 
-The skew over the sinks is then set by the four region trees, each balanced by the builder, and by the difference
-between the near and far node on the trunk net, about 0.1 ns; the functional ECO round balances the routed tree
-again to 0.3 ns.
+The skew over the sinks is then set by the four region trees, each balanced by the builder to the gates' clock
+pins, and by the two branch nets, whose near and far region drivers differ by about 0.1 ns. The functional ECO round
+balances the routed tree again with a bound of 0.3 ns.
 
-Judged at the clock tree stage and global route before detailed routing, and then on the routed layout. A first
-structure, one trunk net from the mux to both nodes, gave a mean of 4.34 ns at the clock tree stage and 4.46 ns
-at global route (median), but 3.5 mm of wire on one clkbuf_16 ended at 0.8 ns of slew, over the 0.5 ns limit; a
-node at the middle of the band fixed that at 1.7 mm a net but still read 0.55 ns and cost 0.5 ns of delay. The
-structure above keeps every drawn net near 1.3 mm or less and read no slew violation: 4.54 ns mean and 0.42 ns of
-skew at the clock tree stage (laypnr's estimate), and 4.87 ns mean at the slow corner on the routed and extracted
-layout (``make skew``). The routed skew is 0.66 ns, over the 0.6 ns limit: within each quarter the sinks spread
-from 4.55 to 5.2 ns, the latest being read-data registers deep in the SRAM channels behind gate copies, the
-earliest accumulator registers behind lightly loaded copies. The builder balances to the gates' clock pins and
-does not see the delay of each copy into its bank. A skew bound of 0.15 ns at the clock tree stage cut the skew
-estimate to 0.35 ns but raised the mean to 5.08 ns, and its ECO left a trunk net with low wire, so it was not kept.
+.. list-table:: Judged results, slow corner unless named
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Banks of 24 within 100 um
+     - Banks of 8 within 50 um
+     - Limit or target
+   * - mean insertion delay, clock tree stage (flow's estimate)
+     - 4.49 ns
+     - 4.54 ns
+     -
+   * - skew, clock tree stage (flow's estimate)
+     - 0.41 ns
+     - 0.20 ns
+     -
+   * - clock pin slew at the typical corner, clock tree stage
+     - 0.281 ns
+     - 0.120 ns
+     - 0.150 ns
+   * - mean insertion delay, routed (``make skew``)
+     - 4.84 ns
+     - 4.91 ns
+     - 5.0 ns
+   * - skew, routed (``make skew``), slow and fast
+     - 0.657 and 0.281 ns
+     - 0.414 and 0.181 ns
+     - 0.6 ns
+   * - port registers from the mean, routed, slow
+     - 0.247 ns
+     - 0.137 ns
+     - 0.25 ns
+   * - clock pin slew at the typical corner, routed
+     - 0.260 ns (sign-off, 8,590 pins over)
+     - 0.130 ns (flow's extraction)
+     - 0.150 ns
+
+The routed figures with banks of 8 come from the layout that this bank size first gave, on which sign-off's
+clocks, slack and electrical checks passed in a partial run (setup +0.188 ns, hold +0.089 ns). Those with banks of
+24 are from the complete run on that layout (runs/14_power_clock.rst).
+
+With banks of 24 the routed sinks of each quarter spread from 4.55 to 5.2 ns. The latest were read data registers
+deep in the SRAM channels behind heavily loaded copies, the earliest accumulator registers behind lightly loaded
+ones, because the builder balances to the gates' clock pins and does not see the delay of each copy into its bank.
+A skew bound of 0.15 ns at the clock tree stage only cut the estimate to 0.35 ns and raised the mean to 5.08 ns.
+Banks of 6 within 40 um gave the same slew and skew as banks of 8 at the clock tree stage (0.126 ns, 0.20 ns) for
+850 more copies, so 8 stays.
 
 Clock gates (``edi_clock_gate``, a latch gate with its test enable on ``scan_en``) stop the lanes when no solve is
 in flight, the accumulator and window on empty slots, and the SRAM interface registers when not accessed.

@@ -8,8 +8,8 @@
 
 set clock_cell sky130_fd_sc_hd__clkbuf_16
 set region_count 4
-set bank_size 24
-set bank_span 100
+set bank_size 8
+set bank_span 50
 set trunk_offset 380
 
 proc structure_block {} {

@@ -226,3 +226,143 @@ and then fixed in the plan. No requirement was eased. The last column names the 
      - The interface note already allows the one-cycle shift when rst_n rises within the recovery time of an edge.
        The plan now refers to it.
      - reset release check (the testbench releases rst_n away from the clock edge)
+
+Port clocks and clock tree
+--------------------------
+
+The plan's Port clocks and Clock tree sections were worked through the cases below from the requirements and
+those two sections alone: an SRAM access at the edge of a gated stretch, scan shift through the gated macro
+clocks, the tree's delay to the farthest SRAM clock pin and hold at the fast corner on the shortened tree. Delays
+in the failing cases are estimates from the kit's cell tables unless a run is named. Rows marked open are listed
+in the README as weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R30
+     - ``rst_n`` asserts while the clock is rising. The select register clears inside the port gate's latch setup
+       window (0.26 to 0.48 ns), so the macro can see a clock pulse shorter than its 0.978 ns minimum and cut a
+       write short or write a wrong word.
+     - Minor
+     - None. An asynchronous reset could already break the macro's own input setup before the ports were gated,
+       so the macro's contents after a reset were never guaranteed. A frame after a reset rewrites the line ring
+       and the pool before reading them. Open: no timed simulation sweeps the reset across the edge.
+     - unit bench reset cases (zero delay, so they do not show the short pulse); four-state top-level runs, which
+       start with every SRAM word unknown
+   * - R31
+     - Back-to-back reads. The macro's gate drives one pin and the read data registers' gates drive eight, so the
+       macro is clocked before the registers that take its ``dout`` at the same edge. The macro's view has no arc
+       from that edge to ``dout``, so no timing check covers the race.
+     - Major
+     - None in this release. ``make skew`` now reports the offset, 0.632 ns at most at the slow corner with the 5%
+       derates and 0.23 ns at the fast corner on the layout with banks of 8 (``u_out_reorder.g_macro[3]``, port
+       1). The kit's model holds ``dout`` for 1 ns, a value it calls arbitrary. Open: the macro's real hold time
+       of ``dout`` is not known here.
+     - ``make skew`` (reported, not judged); plan, Port clocks
+   * - R32
+     - After the last access of a burst the gate drops the edge that would have deselected the macro. If the
+       macro's word line stays on while its clock is low and its select flop holds "selected", the last row stays
+       open for the idle stretch, up to 0.8 ms between frames.
+     - Major
+     - None. The Liberty and Verilog views do not model it, and no transistor-level run of the macro was made.
+       Open. A gate that passes one edge after each burst would close it if it is real.
+     - not covered
+   * - R33
+     - Port 1 of the line ring and diagonal buffer has its clock tied low, so its select flop keeps its power-up
+       state. If that is "selected", a random row's port-1 word line could stay on.
+     - Major
+     - None. Tying ``clk1`` high would not change the flop's state either. Same open question as R32, about the
+       macro's internals.
+     - not covered
+   * - R34
+     - The text did not say which clock ``port0_taken`` and ``port1_taken`` use. On a gated clock they could miss
+       the access that they must remember.
+     - Minor
+     - Both are on the ungated clock, as the RTL has them. The plan now says so, and that a write also loads the
+       read data register with data that nothing reads.
+     - ``make sram-unit``
+   * - R35
+     - Scan shift. The select registers are scan flops, so during shift the macros take whatever accesses the
+       shifted values make. The unit bench's case "scan shift with the selects high" does not show that. In
+       capture the read data registers take the macros' output.
+     - Minor
+     - None. Memory contents are not kept across a scan test, and the chains do not pass through the macros. The
+       plan now says this. The macros' output is unknown to a pattern generator, which this block does not run.
+     - ``make scan-sim`` (16 chains, netlist with the macros, random select values during shift)
+   * - R36
+     - If the root mux selected on ``scan_en``, it would switch between asynchronous clocks during a test and
+       send short pulses to every register.
+     - Minor
+     - It selects on ``test_mode``, which is static in each mode. The plan now names it.
+     - sign-off's clocks and crossings checks
+   * - R37
+     - The stage table put the clock port and mux at 0.37 ns, about 0.4 ns under what the layout gives, and the
+       routed mean of 4.91 ns leaves 0.09 ns to the 5.0 ns target.
+     - Minor
+     - The plan's table now has the routed delay of each stage. The port buffer and the mux's net to the trunk
+       driver cost 0.47 ns more than expected, and the long stages 0.1 ns less each.
+     - ``make skew`` on each layout
+   * - R38
+     - The output pool's two clock pins lie on opposite edges of each macro. A port gate left at the other pin
+       would drive a long net, with a slew of 0.7 to 0.9 ns, and break the skew limit.
+     - Minor
+     - Each gate stands at the middle of its own loads, and a port gate's only load is its pin. ``make skew``
+       counts the macros' clock pins.
+     - ``make skew``; sign-off's electrical and clocks checks
+   * - R39
+     - A trunk on the band's middle row would cross macros if macro rows reached into the band.
+     - Minor
+     - The flow takes the band's bottom from the highest macro edge, so the middle row is free of macros. The
+       die area goal stays open, as listed.
+     - the layout picture (runs/README.rst)
+   * - R40
+     - The nets from the builder's leaf buffers to the gate copies are above the leaf level, so the requirements
+       hold them to met3 and met4.
+     - Minor
+     - Every clock net without a register clock pin counts as a trunk net in the flow and is held to met3 and
+       met4 at twice the spacing.
+     - ``make compliance`` (0 trunk nets on lower metal on the layout with banks of 8)
+   * - R41
+     - Hold at the fast corner with the shorter tree. Paths between the two halves, scan links among them, are
+       0.11 to 0.15 ns short before hold repair under 5% OCV.
+     - Minor
+     - The flow repairs hold at the fast corner with a 0.1 ns margin at the clock tree stage.
+     - sign-off's slack check (hold +0.089 ns in a partial run on the layout with banks of 8)
+   * - R42
+     - The sections did not say how the insertion delay counts against the port budgets. Counted from the clock
+       pin, the output stream would miss its budget by about 1.2 ns.
+     - Minor
+     - The budgets count from the mean clock arrival at the registers, as the constraints and the integration
+       notes state.
+     - sign-off's clocks and slack checks; ``make compare-views``
+   * - R43
+     - A port-0 write and a port-1 read of the same pool word in one cycle give old or new data depending on
+       which gate's edge comes first.
+     - Minor
+     - None. A row's pages are handed to the reader only after its last write (the reorder's record assertion),
+       so the case should not arise, but no assertion compares the two ports' addresses. Open.
+     - workload and backpressure runs with the reorder's assertions (indirect)
+   * - R44
+     - About 2,800 more gate copies than with banks of 24 add clock power that the sections do not count. The IR
+       analysis must keep 6 mW per SRAM whatever the gating saves.
+     - Minor
+     - The power check measures the copies with the rest. The IR analysis keeps the 6 mW per SRAM of the
+       requirements.
+     - sign-off's power and ir checks
+   * - R45
+     - No step matches the four quarters' trees to each other, and one extra level in a quarter costs about
+       0.4 ns at the slow corner.
+     - Minor
+     - The functional ECO balances the routed tree across all quarters with a 0.3 ns bound.
+     - ``make skew`` (0.414 ns at the slow corner on the layout with banks of 8)
+
+Two cases closed without a change. The gate cannot glitch at the edges of a gated stretch, since the selects
+come from registers on the ungated clock and leave about 7 ns of the gate's setup, and a write followed at once by
+a read of the same word returns the new word. The bank size, slew and net-length figures agree with the kit's
+tables.

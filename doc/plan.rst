@@ -289,13 +289,26 @@ such an edge.
 
 The read data registers beside the macro are gated too. The macro drives ``dout`` after the falling edge of the
 access cycle, and the kit's model makes it unknown shortly after the port's next rising edge. A register behind
-the macro (``port0_taken``, ``port1_taken``) remembers that the port was selected, and its gate lets the read data
+the macro (``port0_taken``, ``port1_taken``, on the ungated clock) remembers that the port was selected, and its
+gate lets the read data
 register take ``dout`` at the rising edge that ends the cycle after the access, the same edge as before the ports
 were gated. In every other cycle the register holds, so read data stays valid until the next access instead of
-turning unknown. Nothing in the design reads it outside the cycle it was loaded for.
+turning unknown. Nothing in the design reads it outside the cycle it was loaded for. A write selects the port
+too, so the register also loads after a write, and the model then gives it unknown data that nothing reads.
+
+The macro's view has no arc from the rising clock edge to ``dout``, so no timing check covers a read data register
+that takes ``dout`` at the same edge that clocks the macro again. The kit's model holds ``dout`` for 1 ns after
+that edge, a value that its own comment calls arbitrary. ``make skew`` reports how far the registers' edge comes
+after the macro's, which is 0.63 ns at most at the slow corner with the 5% derates (0.23 ns at the fast corner) on
+the layout with banks of 8. This is an open weakness of the macro's view rather than of the gating, since the
+ungated design also took ``dout`` at the edge that clocked the macro again.
 
 In scan shift ``scan_en`` opens every gate, so the macros and read data registers see every edge of
-``scan_clk``, as before. A reset clears the select registers to high asynchronously, so a port is not clocked
+``scan_clk``, as before. The select registers are on the scan chains, so during shift the macros take whatever
+accesses the shifted values make, and their contents are not kept across a scan test. The chains do not pass
+through the macros, so shifting is not affected. In capture the read data registers take the macros' output, which
+is unknown to a pattern generator. The root mux selects ``scan_clk`` on ``test_mode``, which is static in each
+mode, never on ``scan_en``. A reset clears the select registers to high asynchronously, so a port is not clocked
 again after the first rising edge of the reset. An access whose edge came before the reset still completes,
 because the macro latched its inputs at that edge.
 
@@ -368,38 +381,53 @@ slow input slew at its far end. The wire's own RC is small beside the cell delay
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 24 30
+   :widths: 34 22 16 28
 
    * - Stage
      - Wire driven
      - Expected delay (ns)
-   * - clock port and root mux (mux2_4)
+     - Routed, slow corner, no derate (ns)
+   * - clock port buffer and root mux (mux2_4)
      - 380 um
      - 0.37
+     - 0.23 and 0.61
    * - trunk driver
      - about 1,360 um to both branch drivers
      - 0.75
+     - 0.64
    * - branch driver
      - 437 um and 1,310 um
      - 0.75
+     - 0.65
    * - region driver
      - builder's root
      - 0.40
+     - 0.41
    * - builder, about 4 to 5 levels for 700 to 1,800 sinks a region in clusters of 32
      - up to 800 um a level
      - 1.6 to 2.0
+     - 1.94 in 4 levels
    * - clock gate copy (sdlclkp_4, 8 registers), or the builder's balancing delay for ungated sinks
      - one bank, under 50 um
      - 0.35
+     - 0.39
    * - total at the clock tree stage
      -
      - 4.2 to 4.6
+     -
    * - routed wire instead of the placement estimate (release 1.0: +0.26 ns)
      -
      - +0.25 to +0.35
+     -
    * - expected mean insertion delay, routed
      -
      - 4.45 to 4.95
+     - 4.87 at this register, 4.91 mean
+
+The routed column follows one register of the output pool (a read data register of the first pool macro, region
+3) on the layout of banks of 8. The root stage was underestimated. The port buffer that the flow adds at every
+input and the mux's 380 um net to the trunk driver cost 0.47 ns more than expected, and the long stages came out
+0.1 ns faster than expected, so the total is within the range.
 
 The skew over the sinks is then set by the four region trees, each balanced by the builder to the gates' clock
 pins, and by the two branch nets, whose near and far region drivers differ by about 0.1 ns. The functional ECO round

@@ -94,6 +94,36 @@ if {$port_count == 0} {
 }
 puts [format "port registers %d, farthest from the mean by %.3f ns at %s (limit %.3f)" $port_count $port_worst $port_worst_pin $port_limit]
 
+# SRAM READ DATA CLOCKS
+# The macro's view has no arc from a rising clock edge to dout, so no timing check covers a read data register
+# that takes dout at the edge that clocks the macro again. Reported, not judged: how far the latest register edge
+# comes after the earliest macro edge, for each used read port.
+set offset_worst ""
+foreach macro [get_cells -quiet -hierarchical *u_macro] {
+  set wrapper [string range [get_full_name $macro] 0 end-8]
+  foreach port {0 1} {
+    set macro_pin [get_pins -quiet [get_full_name $macro]/clk$port]
+    set registers [get_cells -quiet "$wrapper.rdata$port\[*\]*"]
+    if {[llength $macro_pin] == 0 || [llength $registers] == 0} continue
+    set macro_edge [get_property $macro_pin arrival_min_rise]
+    if {![string is double -strict $macro_edge] || abs($macro_edge) > 1e6} continue
+    foreach register $registers {
+      set value [arrival [get_pins -of_objects $register -filter "is_clock"]]
+      if {$value eq ""} continue
+      set offset [expr {$value - $macro_edge}]
+      if {$offset_worst eq "" || $offset > $offset_worst} {
+        set offset_worst $offset
+        set offset_port "$wrapper clk$port"
+      }
+    }
+  }
+}
+if {$offset_worst eq ""} {
+  puts "sram read data: no macro clock pin with read data registers was found"
+} else {
+  puts [format "sram read data registers clocked up to %.3f ns after their macro's clock pin, at %s" $offset_worst $offset_port]
+}
+
 if {$skew > $skew_limit || $port_worst > $port_limit} {
   puts "SKEW FAIL"
   exit 1

@@ -72,7 +72,8 @@ module edi_solver_lane (
   // LOAD CLOCKS
   // A register that loads in one phase of the solve takes that phase's gated clock, so it is clocked once per
   // solve, and the reciprocals take the clocks of their steps from here. Every phase that loads lies within busy.
-  // No register loads in phases 58 and 61, so they have no gate.
+  // No register loads in phases 58 and 61, so they have no gate. Each copy of a value is a register of its own in
+  // a generate block, because an array whose elements load on different clocks is read as a multi-port memory.
   localparam logic [OUTPUT_LOAD:0] LOAD_PHASES = ~(((OUTPUT_LOAD + 1)'(1) << 58) | ((OUTPUT_LOAD + 1)'(1) << 61));
 
   logic [OUTPUT_LOAD:0] load_clk;
@@ -159,49 +160,54 @@ module edi_solver_lane (
 
   always_ff @(posedge load_clk[2]) begin
     r33 <= normal[0];
-    l21[0] <= normal[1];
-    rhs2[0] <= normal[2];
   end
 
-  always_ff @(posedge load_clk[3]) begin
-    l10[0] <= normal[0];
-    l31[0] <= normal[1];
-    rhs0[0] <= normal[2];
-  end
+  for (genvar copy = 0; copy < 3; copy++) begin : g_term
+    logic [15:0] l21_q;
+    logic [15:0] rhs2_q;
+    logic [15:0] l10_q;
+    logic [15:0] l31_q;
+    logic [15:0] rhs0_q;
+    logic [15:0] l20_q;
+    logic [15:0] rhs3_q;
+    logic [15:0] l30_q;
+    logic [15:0] rhs1_q;
+    logic [15:0] l32_q;
 
-  always_ff @(posedge load_clk[4]) begin
-    l20[0] <= normal[0];
-    rhs3[0] <= normal[1];
-  end
-
-  always_ff @(posedge load_clk[5]) begin
-    l30[0] <= normal[0];
-    rhs1[0] <= normal[1];
-    l32[0] <= normal[2];
-  end
-
-  for (genvar copy = 1; copy < 3; copy++) begin : g_term_copy
-    always_ff @(posedge load_clk[2 + 5 * copy]) begin
-      l21[copy] <= l21[copy-1];
-      rhs2[copy] <= rhs2[copy-1];
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[2]) l21_q <= normal[1];
+      always_ff @(posedge load_clk[2]) rhs2_q <= normal[2];
+      always_ff @(posedge load_clk[3]) l10_q <= normal[0];
+      always_ff @(posedge load_clk[3]) l31_q <= normal[1];
+      always_ff @(posedge load_clk[3]) rhs0_q <= normal[2];
+      always_ff @(posedge load_clk[4]) l20_q <= normal[0];
+      always_ff @(posedge load_clk[4]) rhs3_q <= normal[1];
+      always_ff @(posedge load_clk[5]) l30_q <= normal[0];
+      always_ff @(posedge load_clk[5]) rhs1_q <= normal[1];
+      always_ff @(posedge load_clk[5]) l32_q <= normal[2];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[2 + 5 * copy]) l21_q <= l21[copy-1];
+      always_ff @(posedge load_clk[2 + 5 * copy]) rhs2_q <= rhs2[copy-1];
+      always_ff @(posedge load_clk[3 + 5 * copy]) l10_q <= l10[copy-1];
+      always_ff @(posedge load_clk[3 + 5 * copy]) l31_q <= l31[copy-1];
+      always_ff @(posedge load_clk[3 + 5 * copy]) rhs0_q <= rhs0[copy-1];
+      always_ff @(posedge load_clk[4 + 5 * copy]) l20_q <= l20[copy-1];
+      always_ff @(posedge load_clk[4 + 5 * copy]) rhs3_q <= rhs3[copy-1];
+      always_ff @(posedge load_clk[5 + 5 * copy]) l30_q <= l30[copy-1];
+      always_ff @(posedge load_clk[5 + 5 * copy]) rhs1_q <= rhs1[copy-1];
+      always_ff @(posedge load_clk[5 + 5 * copy]) l32_q <= l32[copy-1];
     end
 
-    always_ff @(posedge load_clk[3 + 5 * copy]) begin
-      l10[copy] <= l10[copy-1];
-      l31[copy] <= l31[copy-1];
-      rhs0[copy] <= rhs0[copy-1];
-    end
-
-    always_ff @(posedge load_clk[4 + 5 * copy]) begin
-      l20[copy] <= l20[copy-1];
-      rhs3[copy] <= rhs3[copy-1];
-    end
-
-    always_ff @(posedge load_clk[5 + 5 * copy]) begin
-      l30[copy] <= l30[copy-1];
-      rhs1[copy] <= rhs1[copy-1];
-      l32[copy] <= l32[copy-1];
-    end
+    assign l21[copy] = l21_q;
+    assign rhs2[copy] = rhs2_q;
+    assign l10[copy] = l10_q;
+    assign l31[copy] = l31_q;
+    assign rhs0[copy] = rhs0_q;
+    assign l20[copy] = l20_q;
+    assign rhs3[copy] = rhs3_q;
+    assign l30[copy] = l30_q;
+    assign rhs1[copy] = rhs1_q;
+    assign l32[copy] = l32_q;
   end
 
   // TRACE, RIDGE AND THRESHOLD
@@ -218,30 +224,46 @@ module edi_solver_lane (
 
   always_ff @(posedge load_clk[4]) begin
     pivot_first <= 17'(r00) + 17'(trace[17:10]);
-    threshold[0] <= trace >> cond_shift_q;
   end
 
-  always_ff @(posedge load_clk[6]) begin
-    d11[0] <= 17'(r11) + 17'(trace[17:10]);
-    d22[0] <= 17'(r22) + 17'(trace[17:10]);
-    d33[0] <= 17'(r33) + 17'(trace[17:10]);
-  end
+  for (genvar copy = 0; copy < 8; copy++) begin : g_threshold
+    logic [17:0] threshold_q;
 
-  for (genvar copy = 1; copy < 8; copy++) begin : g_threshold_copy
-    always_ff @(posedge load_clk[4 + 5 * copy]) begin
-      threshold[copy] <= threshold[copy-1];
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[4]) threshold_q <= trace >> cond_shift_q;
+    end else begin : g_hop
+      always_ff @(posedge load_clk[4 + 5 * copy]) threshold_q <= threshold[copy-1];
     end
+
+    assign threshold[copy] = threshold_q;
   end
 
-  for (genvar copy = 1; copy < 3; copy++) begin : g_diagonal_copy
-    always_ff @(posedge load_clk[6 + 5 * copy]) begin
-      d22[copy] <= d22[copy-1];
-      d33[copy] <= d33[copy-1];
+  for (genvar copy = 0; copy < 2; copy++) begin : g_first_diagonal
+    logic [16:0] d11_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[6]) d11_q <= 17'(r11) + 17'(trace[17:10]);
+    end else begin : g_hop
+      always_ff @(posedge load_clk[6 + 5 * copy]) d11_q <= d11[copy-1];
     end
+
+    assign d11[copy] = d11_q;
   end
 
-  always_ff @(posedge load_clk[11]) begin
-    d11[1] <= d11[0];
+  for (genvar copy = 0; copy < 3; copy++) begin : g_diagonal
+    logic [16:0] d22_q;
+    logic [16:0] d33_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[6]) d22_q <= 17'(r22) + 17'(trace[17:10]);
+      always_ff @(posedge load_clk[6]) d33_q <= 17'(r33) + 17'(trace[17:10]);
+    end else begin : g_hop
+      always_ff @(posedge load_clk[6 + 5 * copy]) d22_q <= d22[copy-1];
+      always_ff @(posedge load_clk[6 + 5 * copy]) d33_q <= d33[copy-1];
+    end
+
+    assign d22[copy] = d22_q;
+    assign d33[copy] = d33_q;
   end
 
   // MULTIPLIER RESULTS
@@ -279,30 +301,44 @@ module edi_solver_lane (
   logic flag_third [3];
   logic flag_final [FLAG_FINAL];
 
-  always_ff @(posedge load_clk[5]) begin
-    flag_first[0] <= (trace < 18'd16384) || (21'(pivot[0]) <= $signed({3'd0, threshold[hop(4, 5)]}));
+  for (genvar copy = 0; copy < 3; copy++) begin : g_flag
+    logic flag_first_q;
+    logic flag_second_q;
+    logic flag_third_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[5]) begin
+        flag_first_q <= (trace < 18'd16384) || (21'(pivot[0]) <= $signed({3'd0, threshold[hop(4, 5)]}));
+      end
+      always_ff @(posedge load_clk[18]) begin
+        flag_second_q <= flag_first[hop(5, 18)] || (21'(pivot[1]) <= $signed({3'd0, threshold[hop(4, 18)]}));
+      end
+      always_ff @(posedge load_clk[31]) begin
+        flag_third_q <= flag_second[hop(18, 31)] || (21'(pivot[2]) <= $signed({3'd0, threshold[hop(4, 31)]}));
+      end
+    end else begin : g_hop
+      always_ff @(posedge load_clk[5 + 5 * copy]) flag_first_q <= flag_first[copy-1];
+      always_ff @(posedge load_clk[18 + 5 * copy]) flag_second_q <= flag_second[copy-1];
+      always_ff @(posedge load_clk[31 + 5 * copy]) flag_third_q <= flag_third[copy-1];
+    end
+
+    assign flag_first[copy] = flag_first_q;
+    assign flag_second[copy] = flag_second_q;
+    assign flag_third[copy] = flag_third_q;
   end
 
-  always_ff @(posedge load_clk[18]) begin
-    flag_second[0] <= flag_first[hop(5, 18)] || (21'(pivot[1]) <= $signed({3'd0, threshold[hop(4, 18)]}));
-  end
+  for (genvar copy = 0; copy < FLAG_FINAL; copy++) begin : g_flag_final
+    logic flag_final_q;
 
-  always_ff @(posedge load_clk[31]) begin
-    flag_third[0] <= flag_second[hop(18, 31)] || (21'(pivot[2]) <= $signed({3'd0, threshold[hop(4, 31)]}));
-  end
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[44]) begin
+        flag_final_q <= flag_third[hop(31, 44)] || (21'(pivot[3]) <= $signed({3'd0, threshold[hop(4, 44)]}));
+      end
+    end else begin : g_hop
+      always_ff @(posedge load_clk[44 + 5 * copy]) flag_final_q <= flag_final[copy-1];
+    end
 
-  always_ff @(posedge load_clk[44]) begin
-    flag_final[0] <= flag_third[hop(31, 44)] || (21'(pivot[3]) <= $signed({3'd0, threshold[hop(4, 44)]}));
-  end
-
-  for (genvar copy = 1; copy < 3; copy++) begin : g_flag_copy
-    always_ff @(posedge load_clk[5 + 5 * copy]) flag_first[copy] <= flag_first[copy-1];
-    always_ff @(posedge load_clk[18 + 5 * copy]) flag_second[copy] <= flag_second[copy-1];
-    always_ff @(posedge load_clk[31 + 5 * copy]) flag_third[copy] <= flag_third[copy-1];
-  end
-
-  for (genvar copy = 1; copy < FLAG_FINAL; copy++) begin : g_flag_final_copy
-    always_ff @(posedge load_clk[44 + 5 * copy]) flag_final[copy] <= flag_final[copy-1];
+    assign flag_final[copy] = flag_final_q;
   end
 
   // FACTORS, UPDATES AND SCALED RIGHT-HAND SIDES
@@ -336,78 +372,168 @@ module edi_solver_lane (
   logic signed [17:0] w2 [W2_COPIES];
   logic signed [17:0] w1 [W1_COPIES];
 
-  always_ff @(posedge load_clk[15]) f10[0] <= result[0][17:0];
-  always_ff @(posedge load_clk[16]) f20[0] <= result[0][17:0];
-  always_ff @(posedge load_clk[17]) f30[0] <= result[0][17:0];
-  always_ff @(posedge load_clk[19]) s0[0] <= result[0][17:0];
-  always_ff @(posedge load_clk[18]) rhs1_step1[0] <= result[1][19:0];
-  always_ff @(posedge load_clk[19]) rhs2_step1[0] <= result[1][19:0];
-  always_ff @(posedge load_clk[20]) rhs3_step1[0] <= result[1][19:0];
-  always_ff @(posedge load_clk[19]) l21_step1[0] <= result[2][19:0];
-  always_ff @(posedge load_clk[20]) l31_step1[0] <= result[2][19:0];
-  always_ff @(posedge load_clk[21]) l22_step1[0] <= result[2][19:0];
-  always_ff @(posedge load_clk[22]) l32_step1[0] <= result[2][19:0];
-  always_ff @(posedge load_clk[23]) l33_step1[0] <= result[2][19:0];
-  always_ff @(posedge load_clk[28]) f21[0] <= result[3][17:0];
-  always_ff @(posedge load_clk[29]) f31[0] <= result[3][17:0];
-  always_ff @(posedge load_clk[30]) s1[0] <= result[3][17:0];
-  always_ff @(posedge load_clk[32]) rhs2_step2[0] <= result[3][19:0];
-  always_ff @(posedge load_clk[32]) l32_step2[0] <= result[4][19:0];
-  always_ff @(posedge load_clk[33]) l33_step2[0] <= result[4][19:0];
-  always_ff @(posedge load_clk[34]) rhs3_step2[0] <= result[4][19:0];
-  always_ff @(posedge load_clk[41]) f32[0] <= result[5][17:0];
-  always_ff @(posedge load_clk[42]) s2[0] <= result[5][17:0];
-  always_ff @(posedge load_clk[45]) rhs3_step3[0] <= result[5][19:0];
-  always_ff @(posedge load_clk[54]) w3[0] <= result[6][17:0];
-  always_ff @(posedge load_clk[57]) w2[0] <= result[6][17:0];
-  always_ff @(posedge load_clk[60]) w1[0] <= result[7][17:0];
+  for (genvar copy = 0; copy < 9; copy++) begin : g_first_factor
+    logic signed [17:0] f10_q;
+    logic signed [17:0] f20_q;
 
-  for (genvar copy = 1; copy < 9; copy++) begin : g_first_factor_copy
-    always_ff @(posedge load_clk[15 + 5 * copy]) f10[copy] <= f10[copy-1];
-    always_ff @(posedge load_clk[16 + 5 * copy]) f20[copy] <= f20[copy-1];
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[15]) f10_q <= result[0][17:0];
+      always_ff @(posedge load_clk[16]) f20_q <= result[0][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[15 + 5 * copy]) f10_q <= f10[copy-1];
+      always_ff @(posedge load_clk[16 + 5 * copy]) f20_q <= f20[copy-1];
+    end
+
+    assign f10[copy] = f10_q;
+    assign f20[copy] = f20_q;
   end
 
-  for (genvar copy = 1; copy < 8; copy++) begin : g_first_scaled_copy
-    always_ff @(posedge load_clk[17 + 5 * copy]) f30[copy] <= f30[copy-1];
-    always_ff @(posedge load_clk[19 + 5 * copy]) s0[copy] <= s0[copy-1];
+  for (genvar copy = 0; copy < 8; copy++) begin : g_first_scaled
+    logic signed [17:0] f30_q;
+    logic signed [17:0] s0_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[17]) f30_q <= result[0][17:0];
+      always_ff @(posedge load_clk[19]) s0_q <= result[0][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[17 + 5 * copy]) f30_q <= f30[copy-1];
+      always_ff @(posedge load_clk[19 + 5 * copy]) s0_q <= s0[copy-1];
+    end
+
+    assign f30[copy] = f30_q;
+    assign s0[copy] = s0_q;
   end
 
-  for (genvar copy = 1; copy < 3; copy++) begin : g_step_copy
-    always_ff @(posedge load_clk[18 + 5 * copy]) rhs1_step1[copy] <= rhs1_step1[copy-1];
-    always_ff @(posedge load_clk[19 + 5 * copy]) rhs2_step1[copy] <= rhs2_step1[copy-1];
-    always_ff @(posedge load_clk[20 + 5 * copy]) rhs3_step1[copy] <= rhs3_step1[copy-1];
-    always_ff @(posedge load_clk[41 + 5 * copy]) f32[copy] <= f32[copy-1];
-    always_ff @(posedge load_clk[42 + 5 * copy]) s2[copy] <= s2[copy-1];
+  for (genvar copy = 0; copy < 3; copy++) begin : g_step
+    logic signed [19:0] rhs1_step1_q;
+    logic signed [19:0] rhs2_step1_q;
+    logic signed [19:0] rhs3_step1_q;
+    logic signed [17:0] f32_q;
+    logic signed [17:0] s2_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[18]) rhs1_step1_q <= result[1][19:0];
+      always_ff @(posedge load_clk[19]) rhs2_step1_q <= result[1][19:0];
+      always_ff @(posedge load_clk[20]) rhs3_step1_q <= result[1][19:0];
+      always_ff @(posedge load_clk[41]) f32_q <= result[5][17:0];
+      always_ff @(posedge load_clk[42]) s2_q <= result[5][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[18 + 5 * copy]) rhs1_step1_q <= rhs1_step1[copy-1];
+      always_ff @(posedge load_clk[19 + 5 * copy]) rhs2_step1_q <= rhs2_step1[copy-1];
+      always_ff @(posedge load_clk[20 + 5 * copy]) rhs3_step1_q <= rhs3_step1[copy-1];
+      always_ff @(posedge load_clk[41 + 5 * copy]) f32_q <= f32[copy-1];
+      always_ff @(posedge load_clk[42 + 5 * copy]) s2_q <= s2[copy-1];
+    end
+
+    assign rhs1_step1[copy] = rhs1_step1_q;
+    assign rhs2_step1[copy] = rhs2_step1_q;
+    assign rhs3_step1[copy] = rhs3_step1_q;
+    assign f32[copy] = f32_q;
+    assign s2[copy] = s2_q;
   end
 
-  always_ff @(posedge load_clk[24]) l21_step1[1] <= l21_step1[0];
-  always_ff @(posedge load_clk[25]) l31_step1[1] <= l31_step1[0];
-  always_ff @(posedge load_clk[26]) l22_step1[1] <= l22_step1[0];
-  always_ff @(posedge load_clk[27]) l32_step1[1] <= l32_step1[0];
-  always_ff @(posedge load_clk[28]) l33_step1[1] <= l33_step1[0];
+  for (genvar copy = 0; copy < 2; copy++) begin : g_update
+    logic signed [19:0] l21_step1_q;
+    logic signed [19:0] l31_step1_q;
+    logic signed [19:0] l22_step1_q;
+    logic signed [19:0] l32_step1_q;
+    logic signed [19:0] l33_step1_q;
+    logic signed [19:0] rhs2_step2_q;
+    logic signed [19:0] l32_step2_q;
+    logic signed [19:0] l33_step2_q;
+    logic signed [19:0] rhs3_step2_q;
+    logic signed [19:0] rhs3_step3_q;
 
-  for (genvar copy = 1; copy < 6; copy++) begin : g_second_factor_copy
-    always_ff @(posedge load_clk[28 + 5 * copy]) f21[copy] <= f21[copy-1];
-    always_ff @(posedge load_clk[29 + 5 * copy]) f31[copy] <= f31[copy-1];
-    always_ff @(posedge load_clk[30 + 5 * copy]) s1[copy] <= s1[copy-1];
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[19]) l21_step1_q <= result[2][19:0];
+      always_ff @(posedge load_clk[20]) l31_step1_q <= result[2][19:0];
+      always_ff @(posedge load_clk[21]) l22_step1_q <= result[2][19:0];
+      always_ff @(posedge load_clk[22]) l32_step1_q <= result[2][19:0];
+      always_ff @(posedge load_clk[23]) l33_step1_q <= result[2][19:0];
+      always_ff @(posedge load_clk[32]) rhs2_step2_q <= result[3][19:0];
+      always_ff @(posedge load_clk[32]) l32_step2_q <= result[4][19:0];
+      always_ff @(posedge load_clk[33]) l33_step2_q <= result[4][19:0];
+      always_ff @(posedge load_clk[34]) rhs3_step2_q <= result[4][19:0];
+      always_ff @(posedge load_clk[45]) rhs3_step3_q <= result[5][19:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[19 + 5 * copy]) l21_step1_q <= l21_step1[copy-1];
+      always_ff @(posedge load_clk[20 + 5 * copy]) l31_step1_q <= l31_step1[copy-1];
+      always_ff @(posedge load_clk[21 + 5 * copy]) l22_step1_q <= l22_step1[copy-1];
+      always_ff @(posedge load_clk[22 + 5 * copy]) l32_step1_q <= l32_step1[copy-1];
+      always_ff @(posedge load_clk[23 + 5 * copy]) l33_step1_q <= l33_step1[copy-1];
+      always_ff @(posedge load_clk[32 + 5 * copy]) rhs2_step2_q <= rhs2_step2[copy-1];
+      always_ff @(posedge load_clk[32 + 5 * copy]) l32_step2_q <= l32_step2[copy-1];
+      always_ff @(posedge load_clk[33 + 5 * copy]) l33_step2_q <= l33_step2[copy-1];
+      always_ff @(posedge load_clk[34 + 5 * copy]) rhs3_step2_q <= rhs3_step2[copy-1];
+      always_ff @(posedge load_clk[45 + 5 * copy]) rhs3_step3_q <= rhs3_step3[copy-1];
+    end
+
+    assign l21_step1[copy] = l21_step1_q;
+    assign l31_step1[copy] = l31_step1_q;
+    assign l22_step1[copy] = l22_step1_q;
+    assign l32_step1[copy] = l32_step1_q;
+    assign l33_step1[copy] = l33_step1_q;
+    assign rhs2_step2[copy] = rhs2_step2_q;
+    assign l32_step2[copy] = l32_step2_q;
+    assign l33_step2[copy] = l33_step2_q;
+    assign rhs3_step2[copy] = rhs3_step2_q;
+    assign rhs3_step3[copy] = rhs3_step3_q;
   end
 
-  always_ff @(posedge load_clk[37]) rhs2_step2[1] <= rhs2_step2[0];
-  always_ff @(posedge load_clk[37]) l32_step2[1] <= l32_step2[0];
-  always_ff @(posedge load_clk[38]) l33_step2[1] <= l33_step2[0];
-  always_ff @(posedge load_clk[39]) rhs3_step2[1] <= rhs3_step2[0];
-  always_ff @(posedge load_clk[50]) rhs3_step3[1] <= rhs3_step3[0];
+  for (genvar copy = 0; copy < 6; copy++) begin : g_second_factor
+    logic signed [17:0] f21_q;
+    logic signed [17:0] f31_q;
+    logic signed [17:0] s1_q;
 
-  for (genvar copy = 1; copy < W3_COPIES; copy++) begin : g_w3_copy
-    always_ff @(posedge load_clk[54 + 5 * copy]) w3[copy] <= w3[copy-1];
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[28]) f21_q <= result[3][17:0];
+      always_ff @(posedge load_clk[29]) f31_q <= result[3][17:0];
+      always_ff @(posedge load_clk[30]) s1_q <= result[3][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[28 + 5 * copy]) f21_q <= f21[copy-1];
+      always_ff @(posedge load_clk[29 + 5 * copy]) f31_q <= f31[copy-1];
+      always_ff @(posedge load_clk[30 + 5 * copy]) s1_q <= s1[copy-1];
+    end
+
+    assign f21[copy] = f21_q;
+    assign f31[copy] = f31_q;
+    assign s1[copy] = s1_q;
   end
 
-  for (genvar copy = 1; copy < W2_COPIES; copy++) begin : g_w2_copy
-    always_ff @(posedge load_clk[57 + 5 * copy]) w2[copy] <= w2[copy-1];
+  for (genvar copy = 0; copy < W3_COPIES; copy++) begin : g_w3
+    logic signed [17:0] w3_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[54]) w3_q <= result[6][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[54 + 5 * copy]) w3_q <= w3[copy-1];
+    end
+
+    assign w3[copy] = w3_q;
   end
 
-  for (genvar copy = 1; copy < W1_COPIES; copy++) begin : g_w1_copy
-    always_ff @(posedge load_clk[60 + 5 * copy]) w1[copy] <= w1[copy-1];
+  for (genvar copy = 0; copy < W2_COPIES; copy++) begin : g_w2
+    logic signed [17:0] w2_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[57]) w2_q <= result[6][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[57 + 5 * copy]) w2_q <= w2[copy-1];
+    end
+
+    assign w2[copy] = w2_q;
+  end
+
+  for (genvar copy = 0; copy < W1_COPIES; copy++) begin : g_w1
+    logic signed [17:0] w1_q;
+
+    if (copy == 0) begin : g_load
+      always_ff @(posedge load_clk[60]) w1_q <= result[7][17:0];
+    end else begin : g_hop
+      always_ff @(posedge load_clk[60 + 5 * copy]) w1_q <= w1[copy-1];
+    end
+
+    assign w1[copy] = w1_q;
   end
 
   // MULTIPLIER OPERANDS
@@ -559,6 +685,7 @@ module edi_solver_lane (
     logic signed [39:0] sum;
     logic signed [39:0] sum_q;
     logic signed [39:0] shifted;
+    logic signed [24:0] result_q;
 
     always_ff @(posedge gated_clk) begin
       partial_low <= operand_a[unit] * $signed({1'b0, operand_b[unit][8:0]});
@@ -582,8 +709,10 @@ module edi_solver_lane (
     assign shifted = sum_q >>> shift_stage3;
 
     always_ff @(posedge gated_clk) begin
-      result[unit] <= saturate(shifted, width_stage3);
+      result_q <= saturate(shifted, width_stage3);
     end
+
+    assign result[unit] = result_q;
   end
 
   // OUTPUT
@@ -593,10 +722,19 @@ module edi_solver_lane (
     assign w0 = result[7][17:0];
   end else begin : g_w0_chain
     logic signed [17:0] w0_copy [hop(63, OUTPUT_LOAD) + 1];
-    always_ff @(posedge load_clk[63]) w0_copy[0] <= result[7][17:0];
-    for (genvar copy = 1; copy < hop(63, OUTPUT_LOAD) + 1; copy++) begin : g_w0_copy
-      always_ff @(posedge load_clk[63 + 5 * copy]) w0_copy[copy] <= w0_copy[copy-1];
+
+    for (genvar copy = 0; copy < hop(63, OUTPUT_LOAD) + 1; copy++) begin : g_w0
+      logic signed [17:0] w0_q;
+
+      if (copy == 0) begin : g_load
+        always_ff @(posedge load_clk[63]) w0_q <= result[7][17:0];
+      end else begin : g_hop
+        always_ff @(posedge load_clk[63 + 5 * copy]) w0_q <= w0_copy[copy-1];
+      end
+
+      assign w0_copy[copy] = w0_q;
     end
+
     assign w0 = w0_copy[hop(63, OUTPUT_LOAD)];
   end
 

@@ -285,20 +285,30 @@ module edi_blend
   assign luma_backward = {1'b0, mix_poly[9:0]} - {1'b0, apply_result[9:0]};
 
   always_ff @(posedge stage_clk[0]) begin
-    difference_held[1] <= use_poly ? '0 : difference;
     magnitude <= luma_forward[10] ? luma_backward[9:0] : luma_forward[9:0];
-    poly_held[1] <= mix_poly;
   end
 
-  for (genvar stage = 2; stage <= 8; stage++) begin : g_carry
-    always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
-      poly_held[stage] <= poly_held[stage - 1];
+  for (genvar stage = 1; stage <= 8; stage++) begin : g_carry
+    logic [29:0] poly_q;
+
+    if (stage == 1) begin : g_load
+      always_ff @(posedge stage_clk[0]) poly_q <= mix_poly;
+    end else begin : g_hop
+      always_ff @(posedge stage_clk[(stage - 1) % SLOT]) poly_q <= poly_held[stage - 1];
     end
 
+    assign poly_held[stage] = poly_q;
+
     if (stage <= 7) begin : g_difference
-      always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
-        difference_held[stage] <= difference_held[stage - 1];
+      logic [2:0][10:0] difference_q;
+
+      if (stage == 1) begin : g_load
+        always_ff @(posedge stage_clk[0]) difference_q <= use_poly ? '0 : difference;
+      end else begin : g_hop
+        always_ff @(posedge stage_clk[(stage - 1) % SLOT]) difference_q <= difference_held[stage - 1];
       end
+
+      assign difference_held[stage] = difference_q;
     end
   end
 
@@ -309,64 +319,73 @@ module edi_blend
     scaled <= slope_product[25:8];
   end
 
-  // FIRST ITERATION
-  // The curve is max(1242 - scaled, -1024) and the first iteration starts from upper 1024 and lower 0,
-  // so curve, upper and lower after it follow from scaled alone.
   assign scaled_beyond = (scaled > 18'd2266);
   assign scaled_low = scaled[11:0];
 
-  always_ff @(posedge stage_clk[2 % SLOT]) begin
-    if (scaled >= 18'd1242) begin
-      curve_held[3] <= 11'd0;
-      lower_held[3] <= 10'd62;
-    end else if (scaled <= 18'd218) begin
-      curve_held[3] <= 11'd1024;
-      lower_held[3] <= 10'd574;
-    end else begin
-      curve_held[3] <= 11'(12'd1242 - scaled_low);
-      lower_held[3] <= 10'((12'd1366 - scaled_low) >> 1);
+  // ITERATIONS
+  for (genvar stage = 3; stage <= 6; stage++) begin : g_iteration
+    logic [10:0]        curve_q;
+    logic signed [11:0] upper_q;
+    logic [9:0]         lower_q;
+
+    if (stage == 3) begin : g_first
+      // The curve is max(1242 - scaled, -1024) and the first iteration starts from upper 1024 and lower 0,
+      // so curve, upper and lower after it follow from scaled alone.
+      always_ff @(posedge stage_clk[2 % SLOT]) begin
+        if (scaled >= 18'd1242) begin
+          curve_q <= 11'd0;
+          lower_q <= 10'd62;
+        end else if (scaled <= 18'd218) begin
+          curve_q <= 11'd1024;
+          lower_q <= 10'd574;
+        end else begin
+          curve_q <= 11'(12'd1242 - scaled_low);
+          lower_q <= 10'((12'd1366 - scaled_low) >> 1);
+        end
+
+        if (scaled_beyond) begin
+          upper_q <= -12'sd62;
+        end else begin
+          upper_q <= 12'(signed'(13'sd2142 - signed'({1'b0, scaled_low})) >>> 1);
+        end
+      end
+    end else begin : g_later
+      localparam logic signed [12:0] DELTA = 13'sd124 >>> (2 * (stage - 3));
+
+      logic signed [12:0] curve;
+      logic signed [12:0] upper;
+      logic signed [12:0] lower;
+      logic               below_upper;
+      logic               below_lower;
+      logic               upper_below_lower;
+      logic signed [12:0] limited;
+      logic signed [12:0] lower_raised;
+      logic signed [12:0] next_upper;
+      logic signed [12:0] next_lower;
+
+      assign curve = signed'({2'b00, curve_held[stage - 1]});
+      assign upper = 13'(upper_held[stage - 1]);
+      assign lower = signed'({3'b000, lower_held[stage - 1]});
+
+      // Three compares side by side pick max(min(curve, upper), lower) in one mux level.
+      assign below_upper = (curve < upper);
+      assign below_lower = (curve < lower);
+      assign upper_below_lower = (upper < lower);
+      assign limited = below_upper ? (below_lower ? lower : curve) : (upper_below_lower ? lower : upper);
+      assign lower_raised = lower + DELTA;
+      assign next_upper = (curve + upper - DELTA) >>> 1;
+      assign next_lower = (limited + lower_raised) >>> 1;
+
+      always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
+        curve_q <= limited[10:0];
+        upper_q <= next_upper[11:0];
+        lower_q <= next_lower[9:0];
+      end
     end
 
-    if (scaled_beyond) begin
-      upper_held[3] <= -12'sd62;
-    end else begin
-      upper_held[3] <= 12'(signed'(13'sd2142 - signed'({1'b0, scaled_low})) >>> 1);
-    end
-  end
-
-  // LATER ITERATIONS
-  for (genvar stage = 4; stage <= 6; stage++) begin : g_iteration
-    localparam logic signed [12:0] DELTA = 13'sd124 >>> (2 * (stage - 3));
-
-    logic signed [12:0] curve;
-    logic signed [12:0] upper;
-    logic signed [12:0] lower;
-    logic               below_upper;
-    logic               below_lower;
-    logic               upper_below_lower;
-    logic signed [12:0] limited;
-    logic signed [12:0] lower_raised;
-    logic signed [12:0] next_upper;
-    logic signed [12:0] next_lower;
-
-    assign curve = signed'({2'b00, curve_held[stage - 1]});
-    assign upper = 13'(upper_held[stage - 1]);
-    assign lower = signed'({3'b000, lower_held[stage - 1]});
-
-    // Three compares side by side pick max(min(curve, upper), lower) in one mux level.
-    assign below_upper = (curve < upper);
-    assign below_lower = (curve < lower);
-    assign upper_below_lower = (upper < lower);
-    assign limited = below_upper ? (below_lower ? lower : curve) : (upper_below_lower ? lower : upper);
-    assign lower_raised = lower + DELTA;
-    assign next_upper = (curve + upper - DELTA) >>> 1;
-    assign next_lower = (limited + lower_raised) >>> 1;
-
-    always_ff @(posedge stage_clk[(stage - 1) % SLOT]) begin
-      curve_held[stage] <= limited[10:0];
-      upper_held[stage] <= next_upper[11:0];
-      lower_held[stage] <= next_lower[9:0];
-    end
+    assign curve_held[stage] = curve_q;
+    assign upper_held[stage] = upper_q;
+    assign lower_held[stage] = lower_q;
   end
 
   // CONFIDENCE

@@ -148,7 +148,8 @@ module edi_out_reorder
 
   // Each entry has its own gate and is clocked only when it is written.
   for (genvar entry = 0; entry < 64; entry++) begin : g_link
-    logic link_clk;
+    logic       link_clk;
+    logic [5:0] next_page_q;
 
     edi_clock_gate u_gate (
       .clk         (clk),
@@ -158,8 +159,10 @@ module edi_out_reorder
     );
 
     always_ff @(posedge link_clk) begin
-      next_page[entry] <= link_to;
+      next_page_q <= link_to;
     end
+
+    assign next_page[entry] = next_page_q;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -277,7 +280,8 @@ module edi_out_reorder
   assign length_push = record_take && out_last_col;
 
   for (genvar entry = 0; entry < LENGTH_DEPTH; entry++) begin : g_length
-    logic length_clk;
+    logic       length_clk;
+    logic [9:0] length_q;
 
     edi_clock_gate u_gate (
       .clk         (clk),
@@ -287,8 +291,10 @@ module edi_out_reorder
     );
 
     always_ff @(posedge length_clk) begin
-      length_entries[entry] <= column_next;
+      length_q <= column_next;
     end
+
+    assign length_entries[entry] = length_q;
   end
 
   always_ff @(posedge clk) begin
@@ -480,7 +486,8 @@ module edi_out_reorder
   assign output_pop = pixel_valid && pixel_ready;
 
   for (genvar entry = 0; entry < OUTPUT_DEPTH; entry++) begin : g_output
-    logic output_clk;
+    logic        output_clk;
+    logic [32:0] output_q;
 
     edi_clock_gate u_gate (
       .clk         (clk),
@@ -490,8 +497,10 @@ module edi_out_reorder
     );
 
     always_ff @(posedge output_clk) begin
-      output_entries[entry] <= {stage_row_first[2], selected_data};
+      output_q <= {stage_row_first[2], selected_data};
     end
+
+    assign output_entries[entry] = output_q;
   end
 
   logic [3:0] output_stored;

@@ -183,7 +183,8 @@ $(ECO_SHIFT).odb: $(BUILD)/eco_shift/inputs
 	  $(PNR_COMMAND) flow/eco.tcl > $(BUILD)/eco_shift/eco.log 2>&1 || { tail -30 $(BUILD)/eco_shift/eco.log; exit 1; }
 	@grep '^eco:' $(BUILD)/eco_shift/eco.log
 
-# A buffer on every input port that the repairs left without one; only the new cells and their nets move.
+# A buffer on every input port that the repairs left without one, and on every output port whose net also feeds
+# logic inside the block; only the new cells and their nets move.
 $(BUILD)/eco_ports/inputs: FORCE $(ECO_SHIFT).odb
 	$(call record_inputs,$(ECO_SHIFT).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl flow/eco_ports.tcl $(ROUTE_HOOKS) $(FUNC_SDC),)
 

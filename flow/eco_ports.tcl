@@ -39,6 +39,29 @@ foreach bterm [$block getBTerms] {
   puts "port buffers: [$bterm getName] drove [llength $loads] pins without a buffer"
 }
 
+# OUTPUT PORT BUFFERS
+# An output port's net must drive nothing inside the block. After repair the inverter on m_axis_tvalid also drove
+# the m_axis_tready load enable gate, so the chip's load on m_axis_tvalid slowed the tready setup path, which no
+# timing model can express. Such a port gets a buffer that drives the port alone.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set inside 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr inside
+    }
+  }
+  if {$inside == 0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_ports [$bterm getName]] -buffer_name port_buffer]
+  lappend added [get_full_name $buffer]
+  puts "port buffers: [$bterm getName] shared its net with $inside pins inside the block"
+}
+
 # CONSTANT LOADS
 # Repair left tie cells whose constant reaches register inputs in both lanes through trees of inverters. Sign-off
 # times such a tree as a signal and read up to 0.566 ns of slew at its far loads (limit 0.5 ns), where this tool

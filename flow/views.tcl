@@ -281,6 +281,16 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $::env(INPUT_SPEF)
 
+# OUTPUT PORT NETS
+# A model's input checks cannot depend on the load at an output, so an output net with loads inside the block
+# stops here rather than give a setup arc that matches no load.
+foreach port [all_outputs] {
+  set inside [get_pins -quiet -of_objects [get_nets -of_objects $port] -filter "direction==input"]
+  if {[llength $inside] > 0} {
+    error "views: output [get_full_name $port] also drives [llength $inside] pins inside the block"
+  }
+}
+
 # TIMING MODEL
 # Port delays and loads are left to the chip. The setup and hold arcs keep the block's own derates, which a chip's
 # cell-delay derate does not reach, and the delay arcs leave them to the chip's derate.

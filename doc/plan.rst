@@ -345,13 +345,14 @@ balances against a short tree and the 5% OCV derate acts on as little unshared d
 Clock tree
 ~~~~~~~~~~
 
-The upper levels are drawn by the flow (``flow/clock_structure.tcl``) and the tree builder grows only the levels
-below them. Release 1.0 let the builder grow one tree from the root mux at the west edge over the whole 3.5 mm band:
-its mean insertion delay was 6.40 ns at the slow corner, 72% of the period, in 13 to 15 stages.
+The upper levels are drawn by the flow (``flow/clock_structure.tcl``) and the tree builder grows the levels below
+them. Release 1.0 let the builder grow one tree from the root mux at the west edge over the whole 3.5 mm band: its
+mean insertion delay was 6.40 ns at the slow corner, 72% of the period, in 13 to 15 stages.
 
 Structure, from the root:
 
-#. The root mux (``edi_clock_mux``) beside the west-edge clock pins.
+#. The root mux (``edi_clock_mux``) beside the west-edge clock pins. The RTL instantiates a mux2_4, and the flow
+   sizes it to a mux2_8, which drives the 380 um net to the trunk driver in 0.47 ns instead of 0.61 ns.
 #. One trunk driver (``clock_trunk_0``, clkbuf_16) on the band's middle row, 380 um east of the mux. Its net runs
    along that row, where the flow holds clock trunks to met3 and met4 at twice the spacing, about 1,360 um to the
    middle of the band.
@@ -361,19 +362,22 @@ Structure, from the root:
    band's middle row.
 #. Below each region driver, the builder's tree, with leaf clusters of up to 32 sinks and buffers up to 800 um
    apart, to the registers, the clock gates and the SRAM port gates of its quarter.
-#. Each clock gate is copied for each bank of its registers, at most 8 registers within 50 um of each other, and
-   each copy stands at the middle of its bank. The copy, not a leaf buffer, is the last stage of its registers.
+#. Each clock gate is copied for each bank of its registers, at most 16 registers within 70 um of each other, and
+   each copy stands at the middle of its bank. Where a copy cannot drive its bank within 0.21 ns of slew at the
+   slow corner, the builder grows a small tree below it.
 
 The drawn cells are fixed and kept from sizing, and the builder leaves their nets alone. Every drawn net stays near
 1.3 mm or shorter, because at the slow corner a clkbuf_16 net of 1.7 mm already ends above the 0.5 ns slew limit.
 A driver beside the mux, with one 3.5 mm net to both ends of the band, read 0.8 ns of slew.
 
-The bank size comes from the clock pin slew at the typical corner, which must stay within 150 ps. The strongest
-gate (sdlclkp_4) reaches 150 ps at about 45 fF there. A register's clock pin is about 1.8 fF, and the bank's
-wire adds about 2 fF a register within 50 um, so eight registers make about 30 fF and 110 ps, which leaves room
-for the routed wire. Banks of 24 within 100 um read up to 0.28 ns, and banks of 10 within 60 um 0.146 ns before
-routing. The small banks also even out the delay through the copies, because every copy now drives nearly the
-same load, and that halved the skew that the builder leaves.
+The banks are set by two limits that pull apart. The clock pin slew at the typical corner must stay within 150 ps,
+and the strongest gate (sdlclkp_4) reaches that at about 45 fF. A register's clock pin is about 1.8 fF and the
+bank's wire about 2 fF a register, so a copy can drive about eight registers within 50 um on its own. But every
+copy's latch and clock pin switch on every cycle, enabled or not, at about 6.4 uW each on the workload. Banks of 24
+read up to 0.28 ns of slew, and banks of 8 held it to 0.13 ns but took 4,691 copies and put the power at 260.3 mW,
+at the goal. With banks of 16 within 70 um the copies number 2,913, and the builder adds buffers behind the
+copies whose banks need them. Those buffers switch only when their copy is enabled. The builder's aim of 0.21 ns
+at the slow corner is about 0.14 ns at the typical corner, and it builds to 4/5 of it.
 
 Expected insertion delay at the slow corner (ss_100C_1v60), before layout. A clkbuf_16 stage with local loads
 takes about 0.4 ns at this corner, and a stage that drives a long met3/met4 net about 0.7 to 0.8 ns, most of it the
@@ -387,30 +391,30 @@ slow input slew at its far end. The wire's own RC is small beside the cell delay
      - Wire driven
      - Expected delay (ns)
      - Routed, slow corner, no derate (ns)
-   * - clock port buffer and root mux (mux2_4)
+   * - clock port buffer and root mux (mux2_8)
      - 380 um
      - 0.37
-     - 0.23 and 0.61
+     - 0.22 and 0.47
    * - trunk driver
      - about 1,360 um to both branch drivers
      - 0.75
-     - 0.64
+     - 0.58
    * - branch driver
      - 437 um and 1,310 um
      - 0.75
-     - 0.65
+     - 0.66
    * - region driver
      - builder's root
      - 0.40
-     - 0.41
+     - 0.50
    * - builder, about 4 to 5 levels for 700 to 1,800 sinks a region in clusters of 32
      - up to 800 um a level
      - 1.6 to 2.0
-     - 1.94 in 4 levels
-   * - clock gate copy (sdlclkp_4, 8 registers), or the builder's balancing delay for ungated sinks
-     - one bank, under 50 um
+     - 1.83 in 5 levels
+   * - clock gate copy (sdlclkp_4), or the builder's balancing delay for ungated sinks
+     - one bank, under 70 um
      - 0.35
-     - 0.39
+     - 0.35
    * - total at the clock tree stage
      -
      - 4.2 to 4.6
@@ -422,64 +426,77 @@ slow input slew at its far end. The wire's own RC is small beside the cell delay
    * - expected mean insertion delay, routed
      -
      - 4.45 to 4.95
-     - 4.87 at this register, 4.91 mean
+     - 4.61 at this register, 4.72 mean
 
 The routed column follows one register of the output pool (a read data register of the first pool macro, region
-3) on the layout of banks of 8. The root stage was underestimated. The port buffer that the flow adds at every
-input and the mux's 380 um net to the trunk driver cost 0.47 ns more than expected, and the long stages came out
-0.1 ns faster than expected, so the total is within the range.
+3). The root stage was underestimated, since the port buffer that the flow adds at every input costs 0.22 ns, and
+the long stages came out 0.1 to 0.2 ns faster than expected.
 
-The skew over the sinks is then set by the four region trees, each balanced by the builder to the gates' clock
-pins, and by the two branch nets, whose near and far region drivers differ by about 0.1 ns. The functional ECO round
-balances the routed tree again with a bound of 0.3 ns.
+The skew over the sinks is then set by the four region trees, each balanced by the builder, and by the two branch
+nets, whose near and far region drivers differ by about 0.1 ns. The functional ECO round balances the routed tree
+again with a bound of 0.3 ns.
 
-.. list-table:: Judged results, slow corner unless named
+Judged results, slow corner unless named. Each column is the layout of one commit, built by ``make gds`` and read
+by ``make skew`` and by sign-off's checks in partial runs, except the first column, which is the complete run on
+5fd0d99 (runs/14_power_clock.rst).
+
+.. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
-     - Banks of 24 within 100 um
-     - Banks of 8 within 50 um
-     - Limit or target
+     - Banks of 24, 5fd0d99
+     - Banks of 8, a040a68
+     - Banks of 8, per-element RTL, 2c1edbc
+     - Banks of 16, builder below, mux2_8
+   * - gate copies
+     - 1,892
+     - 4,691
+     - 4,576
+     - 2,913
    * - mean insertion delay, clock tree stage (flow's estimate)
      - 4.49 ns
      - 4.54 ns
-     -
+     - 4.58 ns
+     - 4.36 ns
    * - skew, clock tree stage (flow's estimate)
      - 0.41 ns
      - 0.20 ns
-     -
-   * - clock pin slew at the typical corner, clock tree stage
-     - 0.281 ns
-     - 0.120 ns
-     - 0.150 ns
+     - 0.19 ns
+     - 0.30 ns
    * - mean insertion delay, routed (``make skew``)
-     - 4.84 ns
+     - 4.87 ns
      - 4.91 ns
-     - 5.0 ns
+     - 5.02 ns
+     - 4.72 ns
    * - skew, routed (``make skew``), slow and fast
-     - 0.657 and 0.281 ns
+     - 0.662 and 0.263 ns
      - 0.414 and 0.181 ns
-     - 0.6 ns
+     - 0.419 and 0.175 ns
+     - 0.509 and 0.215 ns
    * - port registers from the mean, routed, slow
-     - 0.247 ns
+     - 0.159 ns
      - 0.137 ns
-     - 0.25 ns
-   * - clock pin slew at the typical corner, routed
-     - 0.260 ns (sign-off, 8,590 pins over)
-     - 0.130 ns (flow's extraction)
-     - 0.150 ns
+     - 0.168 ns
+     - 0.064 ns
+   * - clock pin slew at the typical corner, routed (flow's extraction)
+     - 0.28 ns (sign-off failed 8,590 pins)
+     - 0.130 ns (sign-off passed)
+     - sign-off passed
+     - 0.137 ns (sign-off passed, 121.9 ps)
+   * - power on the workload (sign-off)
+     - 240.0 mW
+     - 260.3 mW
+     - not run
+     - 252.1 mW
 
-The routed figures with banks of 8 come from the layout that this bank size first gave, on which sign-off's
-clocks, slack and electrical checks passed in a partial run (setup +0.188 ns, hold +0.089 ns). Those with banks of
-24 are from the complete run on that layout (runs/14_power_clock.rst).
-
-With banks of 24 the routed sinks of each quarter spread from 4.55 to 5.2 ns. The latest were read data registers
-deep in the SRAM channels behind heavily loaded copies, the earliest accumulator registers behind lightly loaded
-ones, because the builder balances to the gates' clock pins and does not see the delay of each copy into its bank.
-A skew bound of 0.15 ns at the clock tree stage only cut the estimate to 0.35 ns and raised the mean to 5.08 ns.
-Banks of 6 within 40 um gave the same slew and skew as banks of 8 at the clock tree stage (0.126 ns, 0.20 ns) for
-850 more copies, so 8 stays.
+Banks of 24 with the builder below the copies and the mux2_4 gave 244.2 mW but a mean of 5.12 ns and 0.488 ns of
+skew, and failed electrical in shift mode on the scan enable tree. Banks of 6 within 40 um gave the same slew and
+skew as banks of 8 at the clock tree stage for 850 more copies. A copy count by estimated load (30 fF and 36 fF)
+saved only 350 and 1,040 copies over banks of 8, and the second raised the mean by 0.13 ns. A skew bound of
+0.15 ns with banks of 24 only cut the estimate to 0.35 ns and raised the mean to 5.08 ns. With banks of 24 the
+routed sinks of each quarter spread from 4.55 to 5.2 ns, because the builder balanced to the gates' clock pins
+and did not see the delay of each heavily or lightly loaded copy into its bank.
 
 Clock gates (``edi_clock_gate``, a latch gate with its test enable on ``scan_en``) stop the lanes when no solve is
 in flight, the accumulator and window on empty slots, and the SRAM interface registers when not accessed.

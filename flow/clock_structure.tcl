@@ -2,14 +2,15 @@
 # The upper levels of the clock tree are drawn here. A trunk driver on the band's middle row, a fixed distance east
 # of the root mux at the west edge, drives two branch drivers at the middle of the band; each branch drives the
 # drivers of two regions, a quarter of the band each. Every clock gate is copied for each bank of its registers and
-# placed at the bank. The tree builder then grows only the region trees, below the region drivers. A drawn cell's
+# placed at the bank. The tree builder then grows the region trees below the region drivers, and the trees below
+# the copies where a bank needs more than the copy's own drive. A drawn cell's
 # output net takes the cell's name with _clk added, since a netlist cannot hold a wire and a cell of one name. The
 # plan derives the stages and their delay.
 
 set clock_cell sky130_fd_sc_hd__clkbuf_16
 set region_count 4
-set bank_size 8
-set bank_span 50
+set bank_size 16
+set bank_span 70
 set trunk_offset 380
 
 proc structure_block {} {
@@ -111,6 +112,11 @@ foreach inst [$block getInsts] {
     set root_mux $inst
   }
 }
+# The instantiated mux2_4 took 0.61 ns into the 380 um net to the trunk driver at the slow corner. The mux2_8 has
+# the same function and pins.
+$root_mux setDoNotTouch 0
+$root_mux swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__mux2_8]
+$root_mux setDoNotTouch 1
 set root_net [output_net $root_mux]
 set root_point [iterm_point [$root_mux findITerm X]]
 
@@ -215,11 +221,11 @@ puts "clock structure: trunk from ([expr {$mux_x / 1000.0}], [expr {$mux_y / 100
   [expr {$trunk_offset}] um east of the mux to the middle at [expr {$middle_x / 1000.0}] um, [llength $structure_cells] cells"
 
 # HOLD
-# The builder leaves the drawn nets alone, the clock ports' nets to the root mux included. It grows trees only on
-# the region drivers' nets.
+# The builder leaves the drawn nets alone, the clock ports' nets to the root mux included. It grows trees on the
+# region drivers' nets and below the gate copies.
 set structure_nets [list [$root_net getName]]
 foreach inst $structure_cells {
-  if {$inst ni $region_drivers} {
+  if {$inst ni $region_drivers && ![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} {
     lappend structure_nets [[output_net $inst] getName]
   }
 }

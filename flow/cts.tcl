@@ -20,11 +20,13 @@ foreach inst $structure_cells {
 # REGION TREES
 # The builder grows one tree below each region driver, the branches behind the gate copies balanced against the
 # rest. Buffers up to 800 um apart and leaf clusters of 32 keep the trees shallow: with the defaults they were three
-# levels deeper. The skew bound leaves half the 0.6 ns limit to routing.
+# levels deeper. The skew bound leaves half the 0.6 ns limit to routing. A copy whose bank it cannot drive within
+# 0.21 ns at the slow corner gets a tree below it. That is about 0.14 ns at the typical corner, under sign-off's
+# 150 ps clock pin limit there, and the buffers behind a copy switch only when it is enabled.
 set_cts_config -skip_nets $structure_nets
 set clock_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 -buf_list $clock_buffers -max_skew 0.3 \
-  -distance_between_buffers 800 -sink_clustering_size 32 -apply_ndr none
+  -distance_between_buffers 800 -sink_clustering_size 32 -apply_ndr none -max_sink_slew 0.21
 
 # TRUNK NETS
 # Trunk nets route at twice the spacing on met3 and met4.

@@ -260,9 +260,8 @@ in the README as weaknesses.
        macro is clocked before the registers that take its ``dout`` at the same edge. The macro's view has no arc
        from that edge to ``dout``, so no timing check covers the race.
      - Major
-     - None in this release. ``make skew`` now reports the offset, 0.632 ns at most at the slow corner with the 5%
-       derates and 0.23 ns at the fast corner on the layout with banks of 8 (``u_out_reorder.g_macro[3]``, port
-       1). The kit's model holds ``dout`` for 1 ns, a value it calls arbitrary. Open: the macro's real hold time
+     - None in this release. ``make skew`` now reports the offset, 0.601 ns at most at the slow corner with the 5%
+       derates and 0.245 ns at the fast corner in the release 1.1 run (``u_out_reorder.g_macro[1]``, port 1). The kit's model holds ``dout`` for 1 ns, a value it calls arbitrary. Open: the macro's real hold time
        of ``dout`` is not known here.
      - ``make skew`` (reported, not judged); plan, Port clocks
    * - R32
@@ -306,7 +305,8 @@ in the README as weaknesses.
        routed mean of 4.91 ns leaves 0.09 ns to the 5.0 ns target.
      - Minor
      - The plan's table now has the routed delay of each stage. The port buffer and the mux's net to the trunk
-       driver cost 0.47 ns more than expected, and the long stages 0.1 ns less each.
+       driver cost 0.47 ns more than expected, and the long stages 0.1 ns less each. The flow now sizes the
+       mux to a mux2_8, and the routed mean is 4.72 ns in the release 1.1 run.
      - ``make skew`` on each layout
    * - R38
      - The output pool's two clock pins lie on opposite edges of each macro. A port gate left at the other pin
@@ -327,13 +327,13 @@ in the README as weaknesses.
      - Minor
      - Every clock net without a register clock pin counts as a trunk net in the flow and is held to met3 and
        met4 at twice the spacing.
-     - ``make compliance`` (0 trunk nets on lower metal on the layout with banks of 8)
+     - ``make compliance`` (0 trunk nets on lower metal in the release 1.1 run)
    * - R41
      - Hold at the fast corner with the shorter tree. Paths between the two halves, scan links among them, are
        0.11 to 0.15 ns short before hold repair under 5% OCV.
      - Minor
      - The flow repairs hold at the fast corner with a 0.1 ns margin at the clock tree stage.
-     - sign-off's slack check (hold +0.089 ns in a partial run on the layout with banks of 8)
+     - sign-off's slack check (hold +0.058 ns in the release 1.1 run)
    * - R42
      - The sections did not say how the insertion delay counts against the port budgets. Counted from the clock
        pin, the output stream would miss its budget by about 1.2 ns.
@@ -352,15 +352,16 @@ in the README as weaknesses.
      - About 2,800 more gate copies than with banks of 24 add clock power that the sections do not count. The IR
        analysis must keep 6 mW per SRAM whatever the gating saves.
      - Minor
-     - The power check measures the copies with the rest. The IR analysis keeps the 6 mW per SRAM of the
-       requirements.
+     - Banks of 8 put the power at 260.3 mW, at the goal. The layout now uses banks of 16 with buffers behind the
+       copies that need them (2,913 copies, 252.1 mW in the release 1.1 run). The IR analysis keeps the 6 mW per
+       SRAM of the requirements.
      - sign-off's power and ir checks
    * - R45
      - No step matches the four quarters' trees to each other, and one extra level in a quarter costs about
        0.4 ns at the slow corner.
      - Minor
      - The functional ECO balances the routed tree across all quarters with a 0.3 ns bound.
-     - ``make skew`` (0.414 ns at the slow corner on the layout with banks of 8)
+     - ``make skew`` (0.509 ns at the slow corner in the release 1.1 run)
 
 Two cases closed without a change. The gate cannot glitch at the edges of a gated stretch, since the selects
 come from registers on the ungated clock and leave about 7 ns of the gate's setup, and a write followed at once by

@@ -53,11 +53,11 @@ slow corner, minimum for the fast one and nominal for the typical one.
 The setup and hold arcs of the models carry the block's own 5% derates, since a chip's cell-delay derate does
 not reach constraint arcs. The clock-to-output arcs carry none, and the chip's own 5% cell derate then gives the
 block's derated figure. ``make compare-views`` reads every model at zero slew and 20 fF and compares it with
-routed timing of its own mode and corner at the stream and scan ports. On the final layout the constraint arcs
-agree with the derated routed figures to the picosecond, and the clock-to-output arcs with the figures without
-derates within 5 ps, at ss, ff and tt (runs/12_final_layout.rst). The fast models therefore carry the fast
-clock-to-output (2.725 ns at least on ``m_axis_tdata``, against 7.475 ns in the slow model), which the chip's hold
-checks need. ``make check-views-top`` reads the abstract and the functional models into a small top,
+routed timing of its own mode and corner at the stream and scan ports. On the release 1.1 layout every figure
+agrees within 2 ps, at ss, ff and tt (runs/15_release_1_1.rst). The fast models therefore carry the fast
+clock-to-output (2.110 ns at least on ``m_axis_tdata``, against 5.807 ns in the slow model), which the chip's hold
+checks need. An output port's net drives nothing inside the block, since a model's input checks cannot depend on
+the load at an output, and the views stage stops on a netlist where one does. ``make check-views-top`` reads the abstract and the functional models into a small top,
 routes every signal pin from the die edge on met1 to met5 and times the ports through the model. The top has no
 supply grid and no nets across the block.
 
@@ -166,8 +166,12 @@ and feed at least those strap ends. Fed from the west and east edges
 alone, the middle of the lower SRAM row dropped 4.4% (runs/05_signoff.rst). The drop figures rest on the SRAMs'
 typical view and the 6 mW assumption, so they are estimates.
 
-The block takes 371.7 mW on the workload at tt_025C_1v80 (release run, runs/11_release.rst).
-The SRAMs' share of it comes from their typical view, so the figure is an estimate.
+The block takes 252.1 mW on the workload at tt_025C_1v80 (release 1.1 run, runs/15_release_1_1.rst), of which
+90.0 mW are the SRAMs, 55.4 mW the clock network, 47.7 mW sequential and 58.9 mW combinational cells. Release 1.0
+took 371.7 mW. The SRAMs' share comes from their typical view, which books the same clock-pin energy at every edge
+whether the chip select is active or not. The port clocks are now gated to their accesses, which removes the idle
+edges from that count, so on silicon the saving is likely smaller than the figure shows and the figure is an
+estimate. The static drop analysis keeps 6 mW for each SRAM.
 
 Clocks
 ------
@@ -189,16 +193,23 @@ Clocks
      - 40 ns
      - shift (``test_mode`` = 1, ``scan_en`` = 1), asynchronous to clk_core
 
-Both clocks pass the mux at the block's clock root and one tree. The insertion delay is large because each solver
-lane's clock gate feeds several thousand flops across the die. For chip-level balancing, the neighbours' port
-registers should be clocked at the block's mean arrival, that is the edge at the block's clock pin plus the
-insertion delay in the table at the end. The timing models carry the insertion delay in their arcs.
+Both clocks pass the mux at the block's clock root and one tree, whose upper levels are drawn (a trunk from
+the west edge along the band, two branch drivers and four region drivers) and whose lower levels the tree builder
+grows. Every clock gate is copied for each bank of up to 16 of its registers and stands beside them. For
+chip-level balancing, the neighbours' port registers should be clocked at the block's mean arrival, that is the
+edge at the block's clock pin plus the insertion delay in the table at the end. The timing models carry the
+insertion delay in their arcs.
+
+Each SRAM port is clocked through a clock gate only in the cycles that access it, and a port that the design
+never uses (port 1 of the line ring and diagonal buffer) has its clock tied low. The read data registers beside
+each macro are gated too and load at the rising edge after an access. In scan shift ``scan_en`` opens every gate,
+so the macros see every edge of ``scan_clk`` and their contents are not kept across a scan test.
 
 ``scripts/clock_skew.tcl`` (``make skew``) reports the skew over all registers and SRAM clock pins and the spread
-of the stream port registers about the mean, in both modes and at both corners. On the release layout the skew
-is 0.391 ns at the slow corner and 0.188 ns at the fast one, against the specification's 0.6 ns, and the port
-registers lie within 0.120 ns of the mean (release run, runs/11_release.rst). The last ECO stage balances the
-routed tree (runs/10_closure.rst).
+of the stream port registers about the mean, in both modes and at both corners. On the release 1.1 layout the
+mean insertion delay is 4.719 ns at the slow corner and 1.857 ns at the fast one, the skew 0.509 ns and 0.215 ns
+against the specification's 0.6 ns, and the port registers lie within 0.064 ns of the mean (runs/15_release_1_1.rst).
+Release 1.0 had 6.40 ns of insertion delay. The last ECO stage balances the routed tree (runs/10_closure.rst).
 
 Reset and test
 --------------
@@ -239,7 +250,8 @@ Figures that follow the outline
 -------------------------------
 
 These come from the release 1.0 layout (commit bdb2f68), from its release run (runs/11_release.rst) and from the
-views and project checks made in that run.
+views and project checks made in that run, except the power and clock rows, which come from the release 1.1 run
+on 16889ce (runs/15_release_1_1.rst).
 
 .. list-table::
    :header-rows: 1
@@ -264,17 +276,20 @@ views and project checks made in that run.
      - 2.00% (36 mV) and 1.95% (35 mV) (estimate)
      - release
    * - power on the workload
-     - 371.7 mW (estimate)
-     - release
+     - 252.1 mW (estimate)
+     - release 1.1
    * - mean clock arrival at the registers, func, without derates
-     - 6.159 ns slow, 2.260 ns fast, 3.408 ns typical
-     - release views
+     - 4.630 ns slow, 1.695 ns fast, 2.572 ns typical
+     - release 1.1 views
    * - mean clock arrival at the registers, shift, without derates
-     - 6.127 ns slow, 2.242 ns fast
-     - release views
+     - 4.620 ns slow, 1.691 ns fast
+     - release 1.1 views
+   * - mean clock insertion delay, func, slow and fast corner, with 5% derates
+     - 4.719 ns and 1.857 ns
+     - make skew in the release 1.1 run
    * - skew, slow and fast corner, with 5% derates
-     - 0.391 ns and 0.188 ns
-     - make skew in the release run
+     - 0.509 ns and 0.215 ns
+     - make skew in the release 1.1 run
    * - stream port registers from the mean, slow and fast
-     - 0.120 ns and 0.077 ns
-     - make skew in the release run
+     - 0.064 ns and 0.052 ns
+     - make skew in the release 1.1 run

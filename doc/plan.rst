@@ -299,8 +299,8 @@ too, so the register also loads after a write, and the model then gives it unkno
 The macro's view has no arc from the rising clock edge to ``dout``, so no timing check covers a read data register
 that takes ``dout`` at the same edge that clocks the macro again. The kit's model holds ``dout`` for 1 ns after
 that edge, a value that its own comment calls arbitrary. ``make skew`` reports how far the registers' edge comes
-after the macro's, which is 0.63 ns at most at the slow corner with the 5% derates (0.23 ns at the fast corner) on
-the layout with banks of 8. This is an open weakness of the macro's view rather than of the gating, since the
+after the macro's, which is 0.60 ns at most at the slow corner with the 5% derates (0.25 ns at the fast corner) in
+the release 1.1 run. This is an open weakness of the macro's view rather than of the gating, since the
 ungated design also took ``dout`` at the edge that clocked the macro again.
 
 In scan shift ``scan_en`` opens every gate, so the macros and read data registers see every edge of

@@ -260,3 +260,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - n/a
      - 14_power_clock.rst
+   * - release 1.1, make signoff from a clean checkout
+     - 16889ce
+     - sign-off, complete
+     - +0.197
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - n/a
+     - 15_release_1_1.rst

@@ -11,7 +11,7 @@ flat level on sky130hd with fourteen 512x32 SRAM macros, clocked at 112 MHz, and
 ![Routed design: seven rotated SRAM columns along the south, the logic band under the stream pins](doc/images/routed.png)
 
 *The final layout as routed by `make gds` (picture written by scripts/merge_gds.py) in the complete run on commit
-53bf123, 3512 x 2198 um.*
+16889ce (release 1.1), 3512 x 2198 um.*
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), the design review is [doc/design_review.rst](doc/design_review.rst), and
@@ -20,76 +20,73 @@ has a record in [runs/](runs/README.rst).
 
 ## Status
 
-**The design is not signed off.** Release 1.0.1 (commit becf93e, tag v1.0.1) is the last released layout:
-`make signoff` from a clean checkout ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`,
-with only the die area goal open and every project check passing
-([runs/13_release_1_0_1.rst](runs/13_release_1_0_1.rst), which reproduces
-[runs/12_final_layout.rst](runs/12_final_layout.rst) on 53bf123). The die is 7.72 mm2 against 6.5 mm2, and the
-starting utilization 34.5% against 55%, after three outline variants that failed to close
-(runs/08_outline_attempts.rst); both stand in `signoff/pending`. Release 1.0 (bdb2f68, tag v1.0) failed
-electrical ([runs/11_release.rst](runs/11_release.rst)).
+**The design is not signed off.** Release 1.1 (tag v1.1) is the last released layout. `make signoff` from a clean
+checkout of 16889ce ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`, with only the die
+area goal open ([runs/15_release_1_1.rst](runs/15_release_1_1.rst)). The die is 7.72 mm2 against 6.5 mm2, and
+the starting utilization 34.5% against 55%, after three outline variants that failed to close
+(runs/08_outline_attempts.rst); both stand in `signoff/pending`. Every project check of that run passed except
+`make equiv`, whose proof of the final netlist ended without an answer (exit 2): the equivalence tool relates no
+registers behind the copies of the blend's stage gates, which the clock tree stage draws. Sign-off's own
+equivalence check passed on the same netlist, and the placement stage's netlist proves equal to the RTL with
+`make equiv`'s job. Release 1.0.1 (becf93e, tag v1.0.1) and release 1.0 (bdb2f68, tag v1.0) stay buildable from
+their tags.
 
-Main now holds power and clock work that is **not released**: SRAM port clocks gated to their accesses, registers
-of the lanes, reciprocals, blend and output pool clocked only in the phase that loads them, and a drawn clock
-structure (doc/plan.rst, Port clocks and Clock tree). `make signoff` from a clean checkout of 5fd0d99 ended
-`SIGNOFF FAIL angklung_edi (not signed off): 26 passed; failed: rtl, clocks, electrical; open: goals`
-([runs/14_power_clock.rst](runs/14_power_clock.rst)). Power fell from 371.7 mW to 240.0 mW (goal at most 260
-mW, passed) and the mean insertion delay from 6.40 ns to 4.87 ns at the slow corner, but the routed skew is 0.66 ns
-against 0.6 ns, 8,590 register clock pins exceed the 150 ps clock slew at the typical corner, sign-off's RTL
-reading cannot model the gated pipeline arrays, and the timing models miss m_axis_tready setup by up to 0.087 ns.
-The electrical miss of that run is fixed by 5e5f0e8 (partial sign-off run: electrical 19 of 19, 240.9 mW); the
-others are open. The review of the new sections by one reviewer has not been done.
+Release 1.1 cuts the power: each SRAM port is clocked only in the cycles that access it, the registers of the
+lanes, reciprocals, blend and output pool only in the phase that loads them, and the clock tree's upper levels are
+drawn (doc/plan.rst, Port clocks and Clock tree).
 
-| figure | before: release 1.0.1, becf93e | after: complete run on 5fd0d99 |
+| figure | before: release 1.0.1, becf93e | after: release 1.1, 16889ce |
 |---|---|---|
-| power on the workload at tt_025C_1v80 (goal at most 260 mW) | 371.7 mW (SRAM 170.9, clock network 46.3) | 240.0 mW (SRAM 90.0, clock network 44.4) |
-| mean clock insertion delay, func, slow corner (target at most 5.0 ns), make skew | 6.40 ns | 4.87 ns |
-| skew, registers and SRAM clock pins, slow corner (limit 0.6 ns), make skew | 0.389 ns | **0.662 ns (open)** |
-| stream port registers from the mean (limit 0.25 ns), make skew | 0.120 ns | 0.159 ns |
+| power on the workload at tt_025C_1v80 (goal at most 260 mW) | 371.7 mW (SRAM 170.9, clock network 46.3) | 252.1 mW (SRAM 90.0, clock network 55.4) |
+| mean clock insertion delay, func, slow corner (target at most 5.0 ns), make skew | 6.40 ns | 4.72 ns |
+| skew, registers and SRAM clock pins, slow corner (limit 0.6 ns), make skew | 0.389 ns | 0.509 ns |
+| stream port registers from the mean (limit 0.25 ns), make skew | 0.120 ns | 0.064 ns |
 
 The SRAM power rests on the macro's typical view, whose clock-pin energy does not depend on the chip select, so the
 saving on silicon is likely smaller than the figure shows.
 
-The table below is release 1.0.1's layout, from runs/12 on 53bf123, which runs/13 reproduced.
-
-The figures below come from that run unless the run column says otherwise.
+The figures below come from the release 1.1 run on 16889ce unless the run column says otherwise.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| setup, both modes, all corners, 5% OCV, extracted | 112 MHz (8.928 ns), slack >= 0 | +0.066 ns | complete, 53bf123 |
-| hold, both modes, all corners | slack >= 0 | +0.086 ns | complete, 53bf123 |
-| recovery and removal, func, slow and fast corner | slack >= 0 | recovery +0.099 and +3.636 ns, removal +0.323 and +0.093 ns | ECO report, 53bf123 |
-| slew, capacitance, fanout | within the limits | 0 over (electrical 19 of 19) | complete, 53bf123 |
-| clock skew, registers and SRAM clock pins | within 0.6 ns | 0.389 ns slow, 0.189 ns fast, both modes | make skew, 53bf123 |
-| stream port registers against the mean arrival | within 0.25 ns | 0.120 ns slow, 0.077 ns fast | make skew, 53bf123 |
-| clock insertion delay (mean arrival, func) | reported | 6.40 ns slow, 2.52 ns fast | make skew, 53bf123 |
-| static IR drop per rail, each SRAM at 6 mW | within 3% | 2.00% VPWR, 1.95% VGND (estimate) | complete, 53bf123 |
-| power on the workload | reported | 371.7 mW at tt_025C_1v80 (estimate) | complete, 53bf123 |
-| DRC and LVS | clean | clean (density not checked) | complete, 53bf123 |
-| die area | at most 6,500,000 um2 | **7,718,750 um2 (open)** | complete, 53bf123 |
-| starting utilization, synthesized cells over the core less the macros with 10 um halos | 55% +- 1 point | **34.5% (open)** | make check-outline, 53bf123 |
-| outline, pins | aspect 1.6, long edge north, pins as flow/pin_order.txt | 3495.5 x 2186.9 um core (1.598), 72 north and 37 west pins in order | make check-floorplan, 53bf123 |
-| compliance: clock trunks, padding, reserved met4 tracks | 0 violations | 0, 0 and 0 (764 tracks, 41,097 padded cells) | make compliance, 53bf123 |
-| abstract leaves the reserved tracks open | 0 met4 shapes on them | 0 | make check-abstract, 53bf123 |
-| timing models against routed timing | constraint arcs within 2 ps, clock to output within 10 ps | all five models pass, worst 5 ps | make compare-views, 32721f2 on the views of 53bf123 |
-| chip-level read of the views: ports routed to the abstract, paths timed through the model | 0 router violations, every port path timed | 109 nets, 0 violations, ss and ff | make check-views-top, 72cf7f3 on the views of 53bf123 |
-| throughput on the workload (640x64 frame) | at most 2.025 cycles per output pixel | 2.017 | complete, 53bf123 |
-| 1280x720 at 60 Hz | 1,866,667 cycles a frame | 1,862,088 cycles (two 640x360 frames on the RTL) | make rate, 53bf123 |
-| cells after synthesis | about 60,000 at two lanes (estimate) | 112,086 | complete, 53bf123 |
-| bench, coverage | pass, 90% lines and branches | pass | complete, 53bf123 |
-| mutants | 85% of 30, 70% of 20 in control | 29 of 30 and 17 of 20; survivors 15, 91, 94 and 106 | complete, 53bf123 |
-| surviving mutants proved equivalent to the RTL | reported | 91, 94 and 106 proved; 15 by reasoning only | make mutant-equiv, 5625469 |
-| equivalence of the final netlist with the RTL | proved | proved, scan held off | make equiv and sign-off, 53bf123 |
-| scan shift through 16 chains | all chains | 16 chains, a 256-bit pattern through each, pass | make scan-sim, 53bf123 |
+| setup, both modes, all corners, 5% OCV, extracted | 112 MHz (8.928 ns), slack >= 0 | +0.197 ns | complete, 16889ce |
+| hold, both modes, all corners | slack >= 0 | +0.058 ns | complete, 16889ce |
+| recovery and removal, func, slow and fast corner | slack >= 0 | recovery +0.591 and +3.613 ns, removal +0.481 and +0.143 ns | ECO report, 16889ce |
+| slew, capacitance, fanout | within the limits | 0 over (electrical 19 of 19) | complete, 16889ce |
+| clock pin slew at the typical corner | at most 150 ps | 121.9 ps | complete, 16889ce |
+| clock skew, registers and SRAM clock pins | within 0.6 ns | 0.509 ns slow, 0.215 ns fast, both modes | make skew, 16889ce |
+| stream port registers against the mean arrival | within 0.25 ns | 0.064 ns slow, 0.052 ns fast | make skew, 16889ce |
+| clock insertion delay (mean arrival, func) | at most 5.0 ns at the slow corner | 4.72 ns slow, 1.86 ns fast | make skew, 16889ce |
+| static IR drop per rail, each SRAM at 6 mW | within 3% | 1.18% VPWR, 1.14% VGND (estimate) | complete, 16889ce |
+| power on the workload | at most 260 mW | 252.1 mW at tt_025C_1v80 (estimate) | complete, 16889ce |
+| DRC and LVS | clean | clean (density not checked) | complete, 16889ce |
+| die area | at most 6,500,000 um2 | **7,718,750 um2 (open)** | complete, 16889ce |
+| starting utilization, synthesized cells over the core less the macros with 10 um halos | 55% +- 1 point | **34.5% (open)** | make check-outline, 16889ce |
+| outline, pins | aspect 1.6, long edge north, pins as flow/pin_order.txt | 3495.5 x 2186.9 um core (1.598), 72 north and 37 west pins in order | make check-floorplan, 16889ce |
+| compliance: clock trunks, padding, reserved met4 tracks | 0 violations | 0, 0 and 0 (764 tracks) | make compliance, 16889ce |
+| abstract leaves the reserved tracks open | 0 met4 shapes on them | 0 | make check-abstract, 16889ce |
+| timing models against routed timing | constraint arcs within 2 ps, clock to output within 10 ps | all five models pass, worst 2 ps | make compare-views, 16889ce |
+| chip-level read of the views: ports routed to the abstract, paths timed through the model | 0 router violations, every port path timed | 109 nets, 0 violations, ss and ff | make check-views-top, 16889ce |
+| throughput on the workload (640x64 frame) | at most 2.025 cycles per output pixel | 2.017 | complete, 16889ce |
+| 1280x720 at 60 Hz | 1,866,667 cycles a frame | 1,862,088 cycles (two 640x360 frames on the RTL) | make rate, 16889ce |
+| cells after synthesis | about 60,000 at two lanes (estimate) | 110,933 | complete, 16889ce |
+| bench, coverage | pass, 90% lines and branches | pass, 98.8% lines, 98.1% branches | complete, 16889ce |
+| mutants | 85% of 30, 70% of 20 in control | 28 of 30 and 17 of 20 caught; survivors 15, 26, 91, 93 and 107 | complete, 16889ce |
+| surviving mutants proved equivalent to the RTL | reported | 91 and 106 (this draw's 107) proved, 94 (93) no answer; 15 by reasoning only; 26 neither | make mutant-equiv, RTL of 31e2cf1 |
+| equivalence of the final netlist with the RTL | proved | sign-off: proved, scan held off; **make equiv: no answer (open)** | complete, 16889ce |
+| scan shift through 16 chains | all chains | 16 chains, a 256-bit pattern through each, pass | make scan-sim, 16889ce |
 
-`signoff/pending` lists each known miss with its figure.
+`signoff/pending` lists the die area and starting utilization misses with their figures. The `make equiv` miss
+of release 1.1 is listed here and in runs/15_release_1_1.rst.
 
 ## Closed
 
 - Timing at 112 MHz in both modes at all corners, with 5% OCV on extracted parasitics, hold, recovery and removal.
 - Slew, capacitance and fanout, DRC and LVS of the final layout, in one complete run.
-- Clock skew: 0.389 ns at the slow corner against 0.524 ns before the routed tree balance, and the stream port
-  registers 0.120 ns from the mean against 0.200 ns (runs/10_closure.rst).
+- Power on the workload 252.1 mW against 371.7 mW, within the 260 mW goal, and the mean clock insertion delay
+  4.72 ns against 6.40 ns at the slow corner, with skew 0.509 ns and the stream port registers 0.064 ns from the
+  mean (runs/15_release_1_1.rst). Clock pin slew at the typical corner 121.9 ps against 150 ps.
+- The port clocks and clock tree were worked through four review cases (doc/design_review.rst, R30 to R45).
 - Reset distribution: one register copy of the synchronized reset for each unit and each lane, released at the
   third edge, with a testbench check of the release (doc/interface.rst, review row R22).
 - Workload in the 1280x720 format: 2.017 cycles per output pixel against 2.025.
@@ -97,7 +94,7 @@ The figures below come from that run unless the run column says otherwise.
   timing models at ss, ff and tt, SPEF for each, netlists with and without supply pins, port constraints of both
   modes; integration notes in doc/integration.rst. Each timing model matches routed timing of its own corner
   (`make compare-views`), so the fast models carry the fast clock-to-output that a chip's hold checks need.
-- Surviving mutants 91, 94 and 106 are proved equivalent to the RTL from reset by the equivalence tool (106 with
+- Surviving mutants 91 and 106 are proved equivalent to the RTL from reset by the equivalence tool (106 with
   the macros modelled as word memories, 91 with a token invariant that the tool proves first).
 - The compliance report shows zero violations in all three classes.
 
@@ -109,14 +106,19 @@ The figures below come from that run unless the run column says otherwise.
   their tracks (7.16 mm2) still overflowed by 4,559. The layout adds 38% to the synthesized cell area, so at 6.5
   mm2 the finished cells and their padding would fill 80% of the area outside the macros' halos whatever the macro
   arrangement (runs/12_final_layout.rst). Both stand in signoff/pending.
-- Recovery at the slow corner is only +0.099 ns, on the output pool's reset copy, whose loads span three channels
-  and the strip; that unit has one reset port (runs/10_closure.rst).
-- Clock insertion delay is about 6.4 ns at the slow corner, 72% of the period, which the chip must match.
+- `make equiv` ends without an answer on the final netlist (exit 2): the equivalence tool relates no registers
+  behind the copies of the blend's stage gates. It proves the placement stage's netlist, and sign-off's
+  equivalence check passes on the final netlist (runs/15_release_1_1.rst). CI runs it on the synthesized netlist.
+- Surviving mutant 94 (93 in this draw) ended without an answer in `make mutant-equiv` after the gating changes,
+  and survivor 26, a stuck bit in a lane's saturation compare, has neither a test nor a proof.
+- The SRAM's view has no arc from a rising clock edge to dout, so no timing check covers a read data register
+  that takes dout at the edge that clocks its macro again; `make skew` reports that edge coming up to 0.60 ns
+  after the macro's at the slow corner (review row R31). The macro's behaviour with its clock held low after an
+  access, and with port 1 never clocked, is not known here (R32, R33).
 - Surviving mutant 15 (`rst_n` inverted in the test-mode arm of the synchronized reset) is judged equivalent
   under the specification by reasoning only: it shows only if test_mode falls without the reset that the interface
   requires after it.
-- Sign-off's own RTL comparison rests 2,709 of 70,999 compare points on 20,000 random cycles; `make equiv` proves
-  the final netlist equal to the RTL in full, with scan held off.
+- Sign-off's own RTL comparison rests 2,712 of 70,987 compare points on 20,000 random cycles.
 - H(x) and V(x+1) train on the same window and are solved twice (doc/design_review.rst).
 - No metal fill, and DRC did not check density. met4 fill would cover the reserved tracks.
 - SRAM timing, power and drop figures rest on the macro's typical view and are estimates.

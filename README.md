@@ -20,8 +20,8 @@ has a record in [runs/](runs/README.rst).
 
 ## Status
 
-**The design is not signed off.** Release 1.1 (tag v1.1) is the last released layout. `make signoff` from a clean
-checkout of 16889ce ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`, with only the die
+**The design is not signed off.** Release 1.1 (tag v1.1, on the commit of its record, whose sources are those of
+16889ce) is the last released layout. `make signoff` from a clean checkout of 16889ce ended `SIGNOFF OPEN angklung_edi (not signed off): 29 passed; open: goals`, with only the die
 area goal open ([runs/15_release_1_1.rst](runs/15_release_1_1.rst)). The die is 7.72 mm2 against 6.5 mm2, and
 the starting utilization 34.5% against 55%, after three outline variants that failed to close
 (runs/08_outline_attempts.rst); both stand in `signoff/pending`. Every project check of that run passed except

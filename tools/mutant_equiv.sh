@@ -27,7 +27,7 @@ work=$(realpath "$work")
 # The line buffer mutants are judged with the units around them as boxes, compared at their pins. Mutant 91 keeps
 # the receiver and the configuration unit, since their FIFO and frame queue decide what reaches the line buffer. The
 # column mutant of the diagonal buffer changes the macro address, so that unit is judged with the macros as word
-# memories.
+# memories. The saturation mutant of a solver lane is judged on the lane module, of which each lane is an instance.
 units_behind="edi_cov_accum edi_solve_dispatch edi_blend edi_weight_apply edi_out_reorder edi_polyphase edi_diag_buffer"
 units_around="$units_behind edi_axis_tx edi_axis_rx edi_config"
 
@@ -288,6 +288,7 @@ for number in $mutants; do
     91) unit=top; boxes=$units_behind ;;
     94) unit=top; boxes=$units_around ;;
     106 | 2) unit=diag; boxes="" ;;
+    26 | 26b) unit=lane; boxes="" ;;
     *) echo "mutant $number: no unit is set for it"; missed=$((missed + 1)); continue ;;
   esac
 
@@ -315,6 +316,16 @@ read_liberty $sram_lib"
     memory_limit=""
     clock=clk_core
     constants="{test_mode: 0, scan_en: 0}"
+  elif [ $unit = lane ]; then
+    top=edi_solver_lane
+    libraries="'$slow_lib'"
+    box_options=""
+    (cd "$run/golden" && gatesyn ref --top $top --lib "$slow_lib" \
+      -o "$run/in/ref.v" --findings "$run/in/findings.txt" $sources) > "$run/ref.log" 2>&1 || true
+    read_libraries="read_liberty $slow_lib"
+    memory_limit=""
+    clock=clk
+    constants="{scan_en: 0}"
   else
     top=edi_diag_buffer
     libraries="'$slow_lib'"

@@ -19,6 +19,7 @@ SIM_NETLIST_OPTIONS := -nospecify
 
 # EQUIVALENCE
 EQUIV_COMMAND = tools/equiv.sh
+EQUIV_LAYOUT_COMMAND = tools/equiv_layout.sh
 
 # ROUTER HOOKS
 # Sourced by the global and detailed route stages.

@@ -7,11 +7,12 @@ NETLIST_LEFS = $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)
 FINAL_DIR := $(BUILD)/final
 FINAL_NETLIST := $(FINAL_DIR)/$(TOP).v
 PLACED_NETLIST := $(BUILD)/place/$(TOP).v
-EQUIV_NETLIST ?= $(if $(wildcard $(FINAL_NETLIST)),$(FINAL_NETLIST),$(NETLIST))
+EQUIV_LAYOUT := $(wildcard $(FINAL_NETLIST))
+EQUIV_NETLIST ?= $(if $(EQUIV_LAYOUT),$(PLACED_NETLIST),$(NETLIST))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit scan-sim \
-  test-scan-sim equiv test-compliance check-abstract test-abstract-check check
+  test-scan-sim equiv test-equiv-layout test-compliance check-abstract test-abstract-check check
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
 $(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -92,8 +93,23 @@ test-scan-sim: $(SRAM_MODEL) $(SCAN_NETLIST)
 	@echo "test-scan-sim: PASS, the cut chain failed as it must"
 
 # EQUIVALENCE OF THE LAST NETLIST WITH THE RTL
-equiv: $(EQUIV_NETLIST)
+# Without a layout, the RTL is proved equal to the synthesized netlist. With one, the RTL is proved equal to the
+# placement stage's netlist, and that netlist to the final one, register by register. The clock tree stage copies
+# clock gates; against the RTL, no relation was found between the registers behind the copies and the RTL's, since
+# the copies of one gate could power up in different states. The second proof takes them to power up alike. It must
+# fail on a final netlist in which a gate copy takes another gate's enable.
+equiv: $(EQUIV_NETLIST) $(if $(EQUIV_LAYOUT),$(FINAL_NETLIST))
 	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) $(EQUIV_COMMAND) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
+	$(if $(EQUIV_LAYOUT),env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) $(EQUIV_LAYOUT_COMMAND) $(PLACED_NETLIST) $(FINAL_NETLIST) \
+	  $(BUILD)/equiv_layout)
+
+test-equiv-layout: $(PLACED_NETLIST) $(FINAL_NETLIST)
+	@mkdir -p $(BUILD)/equiv_layout_bad_in
+	python3 scripts/break_gate_copy.py $(FINAL_NETLIST) $(BUILD)/equiv_layout_bad_in/$(TOP).v
+	@if env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) $(EQUIV_LAYOUT_COMMAND) $(PLACED_NETLIST) \
+	  $(BUILD)/equiv_layout_bad_in/$(TOP).v $(BUILD)/equiv_layout_bad; then \
+	  echo "test-equiv-layout: FAIL, the miswired gate copy was proved equal"; exit 1; fi
+	@echo "test-equiv-layout: PASS, the miswired gate copy was not proved equal"
 
 # SURVIVING MUTANTS
 # Each surviving mutant of the sign-off draw is proved equal to the RTL from reset, unit by unit. The test runs

@@ -11,7 +11,7 @@ EQUIV_LAYOUT := $(wildcard $(FINAL_NETLIST))
 EQUIV_NETLIST ?= $(if $(EQUIV_LAYOUT),$(PLACED_NETLIST),$(NETLIST))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit scan-sim \
+.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit bench-four-state test-port-check scan-sim \
   test-scan-sim equiv test-equiv-layout test-compliance check-abstract test-abstract-check check
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
@@ -65,6 +65,39 @@ test-sram-unit: $(SRAM_MODEL)
 	  > $(SRAM_UNIT_BAD)/run.log 2>&1; then echo "test-sram-unit: FAIL, the broken wrapper passed"; exit 1; fi
 	@grep -m3 'SRAM UNIT FAIL' $(SRAM_UNIT_BAD)/run.log || { echo "test-sram-unit: FAIL, no fail line"; exit 1; }
 	@echo "test-sram-unit: PASS, the broken wrapper failed as it must"
+
+# TOP-LEVEL BENCH IN FOUR STATES
+# Sign-off runs the bench in a two-state simulator. These are the same runs, from design.json, in the four-state
+# simulator, where every register is unknown up to its first reset and an unknown that reaches a port or an
+# assertion fails the run. test-port-check below runs the same bench on a broken RTL and must see it fail.
+bench-four-state: $(SRAM_MODEL)
+	@mkdir -p $(BUILD)/bench_four_state
+	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' \
+	  > $(BUILD)/bench_four_state/runs.txt
+	@test -s $(BUILD)/bench_four_state/runs.txt || { echo "bench-four-state: no runs in design.json"; exit 1; }
+	@status=0; index=0; while read -r args; do index=$$((index + 1)); log=$(BUILD)/bench_four_state/run$$index.log; \
+	  if $(SIM_COMMAND) $(SIM_LIBS) $(RTL_FILES) tb/angklung_edi_tb.sv --top angklung_edi_tb $$args > $$log 2>&1 \
+	    && grep -q '^BENCH PASS' $$log && ! grep -q 'ERROR' $$log; then echo "PASS $$args"; \
+	  else echo "FAIL $$args: $$(grep -m1 -E 'ERROR|BENCH' $$log)"; status=1; fi; \
+	done < $(BUILD)/bench_four_state/runs.txt; exit $$status
+
+# SAME-WORD WRITE AND READ IN THE OUTPUT POOL
+# The output reorder asserts that no macro takes a port-0 write and a port-1 read of one word in the same cycle. The
+# assertion must fail on a copy of the RTL whose reader takes the writer's page and offset, in the backpressure case.
+PORT_CHECK_BAD := $(BUILD)/port_check_bad
+
+test-port-check: $(SRAM_MODEL)
+	@rm -rf $(PORT_CHECK_BAD) && mkdir -p $(PORT_CHECK_BAD)/rtl
+	@cp $(RTL_FILES) $(PORT_CHECK_BAD)/rtl/
+	sed -i -e 's/assign issue_page = .*;/assign issue_page = write_page;/' \
+	  -e 's/assign issue_offset = .*;/assign issue_offset = write_offset;/' $(PORT_CHECK_BAD)/rtl/edi_out_reorder.sv
+	@if cmp -s rtl/edi_out_reorder.sv $(PORT_CHECK_BAD)/rtl/edi_out_reorder.sv; then \
+	  echo "test-port-check: FAIL, the edit matched nothing in the output reorder"; exit 1; fi
+	@if $(SIM_COMMAND) $(SIM_LIBS) $(addprefix $(PORT_CHECK_BAD)/,$(RTL_FILES)) tb/angklung_edi_tb.sv --top angklung_edi_tb \
+	  +test=backpressure +seed=1 > $(PORT_CHECK_BAD)/run.log 2>&1; then \
+	  echo "test-port-check: FAIL, reads at the write address passed"; exit 1; fi
+	@grep -m1 'a_write_read_apart' $(PORT_CHECK_BAD)/run.log || { echo "test-port-check: FAIL, the assertion did not fail"; exit 1; }
+	@echo "test-port-check: PASS, the same-word assertion failed as it must"
 
 # SCAN SHIFT
 # Chain lengths are read from the stitched netlist itself, so a cut chain cannot hide behind a stale length.

@@ -108,6 +108,8 @@ module edi_diag_buffer (
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) !(lookup && store));
+  // Written as an implication, so that the unknown state before the first reset in a four-state simulator does not
+  // fail it.
+  assert property (@(posedge clk) disable iff (!rst_n) lookup |-> !store);
 
 endmodule

@@ -562,4 +562,13 @@ module edi_out_reorder
   endproperty
   a_length_fifo_room: assert property (length_fifo_room);
 
+  // Each macro's ports have gated clocks of their own, so a port-0 write and a port-1 read of one word in the same
+  // cycle would give old or new data by which port's edge comes first. The selects and addresses that the macro
+  // takes at the next edge are registered from these terms.
+  for (genvar macro = 0; macro < 4; macro++) begin : g_port_check
+    a_write_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
+      (write_active && (write_page[5:4] == 2'(macro)) && read_issue && (issue_page[5:4] == 2'(macro)))
+        |-> ({write_page[3:0], write_offset} != {issue_page[3:0], issue_offset}));
+  end
+
 endmodule

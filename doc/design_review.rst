@@ -345,9 +345,11 @@ in the README as weaknesses.
      - A port-0 write and a port-1 read of the same pool word in one cycle give old or new data depending on
        which gate's edge comes first.
      - Minor
-     - None. A row's pages are handed to the reader only after its last write (the reorder's record assertion),
-       so the case should not arise, but no assertion compares the two ports' addresses. Open.
-     - workload and backpressure runs with the reorder's assertions (indirect)
+     - The output reorder now asserts, for each pool macro, that no port-0 write and port-1 read of one word come
+       in the same cycle (``a_write_read_apart``), on the terms from which the selects and addresses are
+       registered. Closed at commit 1271f38.
+     - sign-off's bench (16 of 16 runs) and ``make bench-four-state`` (12 runs) with the assertion; ``make
+       test-port-check`` sees it fail on an RTL whose reader takes the writer's address
    * - R44
      - About 2,800 more gate copies than with banks of 24 add clock power that the sections do not count. The IR
        analysis must keep 6 mW per SRAM whatever the gating saves.

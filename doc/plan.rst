@@ -317,6 +317,13 @@ macro clocked at every edge, for a read in the first cycle after an idle stretch
 read of the same word, a reset in the middle of traffic in either half of the cycle, scan shift with the selects
 high, and random traffic.
 
+In the output pool both ports of a macro are gated, each by its own gate, so a port-0 write and a port-1 read of
+one word in the same cycle would give old or new data by which gate's edge comes first. The reader takes a row's
+words only once they are written, so the case should not arise. The output reorder asserts it
+(``a_write_read_apart``, one for each macro) on the terms from which the selects and addresses are registered.
+The assertion runs in every top-level bench run, in sign-off's two-state runs and in ``make bench-four-state``,
+and ``make test-port-check`` sees it fail on an RTL whose reader takes the writer's page and offset.
+
 Clocking and reset
 ------------------
 

@@ -40,6 +40,7 @@ step outline-check make check-outline
 step outline-check-fails make test-outline-check
 step floorplan-check-fails make test-floorplan-check
 step equivalence make equiv
+step mutant-proof-fails make test-mutant-equiv
 step scan-shift make scan-sim
 step scan-shift-fails make test-scan-sim
 step routed-timing make routed-timing

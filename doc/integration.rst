@@ -166,7 +166,7 @@ and feed at least those strap ends. Fed from the west and east edges
 alone, the middle of the lower SRAM row dropped 4.4% (runs/05_signoff.rst). The drop figures rest on the SRAMs'
 typical view and the 6 mW assumption, so they are estimates.
 
-The block takes 252.1 mW on the workload at tt_025C_1v80 (release 1.1 run, runs/15_release_1_1.rst), of which
+The block takes 252.1 mW on the workload at tt_025C_1v80 (release 1.1 runs, runs/15 and runs/16), of which
 90.0 mW are the SRAMs, 55.4 mW the clock network, 47.7 mW sequential and 58.9 mW combinational cells. Release 1.0
 took 371.7 mW. The SRAMs' share comes from their typical view, which books the same clock-pin energy at every edge
 whether the chip select is active or not. The port clocks are now gated to their accesses, which removes the idle
@@ -250,8 +250,8 @@ Figures that follow the outline
 -------------------------------
 
 These come from the release 1.0 layout (commit bdb2f68), from its release run (runs/11_release.rst) and from the
-views and project checks made in that run, except the power and clock rows, which come from the release 1.1 run
-on 16889ce (runs/15_release_1_1.rst).
+views and project checks made in that run, except the power and clock rows, which come from the release 1.1 runs
+on 16889ce and 1271f38 (runs/15_release_1_1.rst, runs/16_release_1_1_equiv.rst), which drew the same layout.
 
 .. list-table::
    :header-rows: 1

@@ -705,6 +705,9 @@ the core for 55% at aspect 1.6 with the long edge north.
 At LANES = 2 the macro row binds the outline, as the design review foresaw: the core is the macro row's width at
 aspect 1.6, and 55% cannot be reached. The band above the 1426 um macro block is about 760 um tall.
 
+The built column gives the figures of runs/12. Since release 1.1 the per-phase clock gating leaves 1.072 mm2 of
+synthesized cells, and ``make check-outline`` reads 32.0% at the floorplan on the same outline.
+
 Outline at 55% starting utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

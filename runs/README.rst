@@ -270,3 +270,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - n/a
      - 15_release_1_1.rst
+   * - release 1.1 with the layout proof, make signoff from a clean checkout
+     - 1271f38
+     - sign-off, complete
+     - +0.197
+     - 0
+     - +0.058
+     - n/a
+     - 0
+     - n/a
+     - 16_release_1_1_equiv.rst

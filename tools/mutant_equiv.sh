@@ -287,7 +287,7 @@ for number in $mutants; do
   case $number in
     91) unit=top; boxes=$units_behind ;;
     94) unit=top; boxes=$units_around ;;
-    106 | 2) unit=diag; boxes="" ;;
+    106 | 2 | 2r) unit=diag; boxes="" ;;
     26 | 26b) unit=lane; boxes="" ;;
     *) echo "mutant $number: no unit is set for it"; missed=$((missed + 1)); continue ;;
   esac

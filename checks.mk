@@ -146,15 +146,16 @@ test-equiv-layout: $(PLACED_NETLIST) $(FINAL_NETLIST)
 
 # SURVIVING MUTANTS
 # Each surviving mutant of the sign-off draw is proved equal to the RTL from reset, unit by unit. The test runs
-# mutant 2, which the testbench catches, and a copy of mutant 26 with bit 19 in place of bit 15, which changes the
-# saturation, and must find both differences.
+# mutant 2, which the testbench catches (2r.patch: the locked 2.patch has not applied since the SRAM wrapper gained
+# its scan_en port), and a copy of mutant 26 with bit 19 in place of bit 15, which changes the saturation, and must
+# find both differences.
 MUTANTS_EQUIVALENT ?= 26 91 94 106
 
 mutant-equiv: $(SRAM_LIB)
 	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) tools/mutant_equiv.sh $(BUILD)/mutant_equiv "$(MUTANTS_EQUIVALENT)" $(RTL_FILES)
 
 test-mutant-equiv: $(SRAM_LIB)
-	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) tools/mutant_equiv.sh --expect-difference $(BUILD)/mutant_equiv_bad "2 26b" \
+	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) tools/mutant_equiv.sh --expect-difference $(BUILD)/mutant_equiv_bad "2r 26b" \
 	  $(RTL_FILES)
 
 # COMPLIANCE WITH THE MANUFACTURABILITY RULES

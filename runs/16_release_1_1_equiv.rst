@@ -120,9 +120,11 @@ Outside make signoff
   (this draw's 93) INCONCLUSIVE, "no relation between the registers was found". The same job with the golden's
   unset registers chosen after the reset (``unset_registers: chosen_after_reset``, 6 threads) was also
   INCONCLUSIVE after 782 s.
-- ``make test-mutant-equiv`` first stopped at the patch of mutant 2, which had not applied since the SRAM wrapper
-  gained its ``scan_en`` port (423664c); no landing check ran it. With the patch refreshed (b4f0735) it refuted
-  mutant 2 and the bad copy 26b in 122 s, and ``make check`` and ``make signoff`` now run it.
+- ``make test-mutant-equiv`` first stopped at the patch of mutant 2, which has not applied since the SRAM wrapper
+  gained its ``scan_en`` port (423664c); no landing check ran it. That patch is a locked case file: rewriting it
+  (b4f0735) failed sign-off's lock check in ``make check``, so it stands as locked (ab193eb), and the test now runs
+  2r.patch, the same edit on the present RTL. It refuted 2r and the bad copy 26b in 118 s, and ``make check`` and
+  ``make signoff`` now run it.
 
 Misses and what did not run
 ---------------------------

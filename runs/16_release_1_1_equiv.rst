@@ -115,11 +115,16 @@ Outside make signoff
 --------------------
 
 - ``make check`` in a clean clone of c008378 (the same design files as 1271f38), with an empty environment and a
-  home folder that does not exist: 22 passed, 0 failed, in 1,259 s beside this run.
+  home folder that does not exist: 22 passed, 0 failed, in 1,259 s beside this run. In a clean clone of 71f20c2,
+  which also runs the refuting mutant test, with an empty home folder: 23 passed, 0 failed, in 1,418 s.
 - ``make mutant-equiv`` on the RTL of c008378 (4 threads, 990 s): 26, 91 and 106 proved EQUIVALENT from reset, 94
   (this draw's 93) INCONCLUSIVE, "no relation between the registers was found". The same job with the golden's
   unset registers chosen after the reset (``unset_registers: chosen_after_reset``, 6 threads) was also
-  INCONCLUSIVE after 782 s.
+  INCONCLUSIVE after 782 s. So were two runs with a hint file of the slot phase invariant that relates both
+  designs' ``col_poly_c0`` (equal to the frame's value from phase 4 in the golden and from phase 2 in the mutant,
+  and equal to each other outside phases 2 and 3), one without and one with the unset registers chosen after the
+  reset (about 900 s and 984 s, 4 threads). That hint file was written by hand for these runs and is not
+  committed.
 - ``make test-mutant-equiv`` first stopped at the patch of mutant 2, which has not applied since the SRAM wrapper
   gained its ``scan_en`` port (423664c); no landing check ran it. That patch is a locked case file: rewriting it
   (b4f0735) failed sign-off's lock check in ``make check``, so it stands as locked (ab193eb), and the test now runs

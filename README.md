@@ -124,7 +124,8 @@ release 1.1 `make check-outline` reads 32.0%.
   not need that, ends without an answer (tools/README.rst, Equivalence). CI runs `make equiv` on the synthesized
   netlist, since it builds no GDS.
 - Surviving mutant 94 (93 in this draw) ends without an answer in `make mutant-equiv` since the gating changes,
-  also with the golden's unset registers chosen after the reset, and has no test.
+  also with the golden's unset registers chosen after the reset and with a hand-written phase invariant as hints
+  (runs/16_release_1_1_equiv.rst), and has no test.
 - The SRAM's view has no arc from a rising clock edge to dout, so no timing check covers a read data register
   that takes dout at the edge that clocks its macro again; `make skew` reports that edge coming up to 0.60 ns
   after the macro's at the slow corner (review row R31). The macro's behaviour with its clock held low after an
@@ -141,8 +142,8 @@ release 1.1 `make check-outline` reads 32.0%.
   check-views-top`), without a supply grid or chip nets across the block. The netlist with supply pins has not been
   through LVS.
 
-`make check` in a clean clone of commit c008378, with an empty environment, passed 22 of 22 steps in 1,259 s beside
-the complete sign-off run of runs/16.
+`make check` in a clean clone of commit 71f20c2, with an empty environment and an empty home folder, passed 23 of
+23 steps in 1,418 s.
 
 ## Tools
 

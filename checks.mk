@@ -11,8 +11,9 @@ EQUIV_LAYOUT := $(wildcard $(FINAL_NETLIST))
 EQUIV_NETLIST ?= $(if $(EQUIV_LAYOUT),$(PLACED_NETLIST),$(NETLIST))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit bench-four-state test-port-check scan-sim \
-  test-scan-sim equiv test-equiv-layout test-compliance check-abstract test-abstract-check check
+.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit line-record-unit \
+  test-mutant-94 bench-four-state test-port-check scan-sim test-scan-sim equiv test-equiv-layout test-compliance \
+  check-abstract test-abstract-check check
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
 $(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -65,6 +66,36 @@ test-sram-unit: $(SRAM_MODEL)
 	  > $(SRAM_UNIT_BAD)/run.log 2>&1; then echo "test-sram-unit: FAIL, the broken wrapper passed"; exit 1; fi
 	@grep -m3 'SRAM UNIT FAIL' $(SRAM_UNIT_BAD)/run.log || { echo "test-sram-unit: FAIL, no fail line"; exit 1; }
 	@echo "test-sram-unit: PASS, the broken wrapper failed as it must"
+
+# COLUMN RECORD OF THE LINE BUFFER
+# The line buffer alone over three frames with different polyphase and conditioning settings. Every field of the
+# column record may change only at the edge that ends slot phase 3, and every record carries its own frame's values.
+LINE_RECORD_RTL := rtl/edi_pkg.sv rtl/edi_clock_gate.sv rtl/edi_sram_512x32.sv rtl/edi_line_buffer.sv
+LINE_RECORD_MUTANT := $(BUILD)/line_record_mutant_94
+
+line-record-unit: $(SRAM_MODEL)
+	@mkdir -p $(BUILD)/line_record
+	@$(SIM_COMMAND) $(SIM_LIBS) $(LINE_RECORD_RTL) tests/unit/line_record_tb.sv --top line_record_tb \
+	  > $(BUILD)/line_record/run.log 2>&1 || { grep 'LINE RECORD' $(BUILD)/line_record/run.log | head -20; exit 1; }
+	@grep -q '^LINE RECORD PASS' $(BUILD)/line_record/run.log || { echo "line-record-unit: no pass line"; exit 1; }
+	@grep 'LINE RECORD' $(BUILD)/line_record/run.log
+
+# Sign-off's mutant 94 loads col_poly_c0 in every phase but the column phase. The record then takes a new frame's c0
+# two cycles early, in phases 2 and 3 of the frame's first slot, where the window never samples it, so the
+# top-level bench cannot see it. The unit bench must fail on it.
+test-mutant-94: $(SRAM_MODEL)
+	@rm -rf $(LINE_RECORD_MUTANT) && mkdir -p $(LINE_RECORD_MUTANT)/rtl
+	@cp $(LINE_RECORD_RTL) $(LINE_RECORD_MUTANT)/rtl/
+	patch -s -d $(LINE_RECORD_MUTANT) -p1 < tests/cases/mutants/94.patch
+	@if cmp -s rtl/edi_line_buffer.sv $(LINE_RECORD_MUTANT)/rtl/edi_line_buffer.sv; then \
+	  echo "test-mutant-94: FAIL, the patch changed nothing in the line buffer"; exit 1; fi
+	@if $(SIM_COMMAND) $(SIM_LIBS) $(addprefix $(LINE_RECORD_MUTANT)/,$(LINE_RECORD_RTL)) tests/unit/line_record_tb.sv \
+	  --top line_record_tb > $(LINE_RECORD_MUTANT)/run.log 2>&1; then \
+	  echo "test-mutant-94: FAIL, mutant 94 passed"; exit 1; fi
+	@grep -m1 '^LINE RECORD FAIL' $(LINE_RECORD_MUTANT)/run.log || { echo "test-mutant-94: FAIL, no fail line"; exit 1; }
+	@grep -m3 'LINE RECORD ERROR.*col_poly_c0' $(LINE_RECORD_MUTANT)/run.log \
+	  || { echo "test-mutant-94: FAIL, no error names col_poly_c0"; exit 1; }
+	@echo "test-mutant-94: PASS, mutant 94 failed as it must"
 
 # TOP-LEVEL BENCH IN FOUR STATES
 # Sign-off runs the bench in a two-state simulator. These are the same runs, from design.json, in the four-state

@@ -28,6 +28,8 @@ step synthesis make synth
 step xcheck-rtl make xcheck
 step sram-unit make sram-unit
 step sram-unit-fails make test-sram-unit
+step line-record-unit make line-record-unit
+step mutant-94-fails make test-mutant-94
 step bench-four-state make bench-four-state
 step pool-port-check-fails make test-port-check
 step xcheck-netlist make xcheck-netlist

@@ -262,3 +262,35 @@ test-rate: $(SRAM_MODEL)
 	  echo "test-rate: FAIL, 642-pixel lines passed the 60 Hz frame"; exit 1; fi
 	@grep -m1 'RATE FAIL' $(BUILD)/rate_wide/run.log || { echo "test-rate: FAIL, no fail line"; exit 1; }
 	@echo "test-rate: PASS, 642-pixel lines failed as they must"
+
+# CELL AREA BY CLASS
+# The final layout's cell area by class against the synthesized netlist, and the count of each class at every
+# layout stage. It reads the databases as they stand and builds none.
+CELL_AREA_STAGES := place=$(PLACE).odb cts=$(CTS).odb groute=$(GROUTE).odb route=$(ROUTE).odb \
+  eco_func=$(ECO_FUNC).odb eco_shift=$(ECO_SHIFT).odb final=$(FINAL).odb
+CELL_AREA_ENV = TOP=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LAYOUT_DB=$(FINAL).odb
+.PHONY: cell-area test-cell-area
+
+cell-area:
+	env $(CELL_AREA_ENV) NETLIST=$(NETLIST) STAGE_DBS="$(CELL_AREA_STAGES)" $(PNR_COMMAND) scripts/cell_area_classes.tcl
+
+# The report must fail without its netlist, and on a netlist in which one register has another name, so that its
+# cell in the layout falls in no class.
+test-cell-area:
+	@mkdir -p $(BUILD)/tests
+	@if env $(CELL_AREA_ENV) NETLIST=$(BUILD)/tests/no_netlist.v $(PNR_COMMAND) scripts/cell_area_classes.tcl \
+	  > $(BUILD)/tests/cell_area_no_netlist.log 2>&1; then \
+	  echo "test-cell-area: FAIL, the report passed without a netlist"; exit 1; fi
+	@grep 'CELL AREA FAIL: NETLIST names no file' $(BUILD)/tests/cell_area_no_netlist.log \
+	  || { echo "test-cell-area: FAIL, no line names the missing netlist"; exit 1; }
+	awk '!done && $$1 == "sky130_fd_sc_hd__dfxtp_1" {$$2 = $$2 "_renamed"; done = 1} {print}' $(NETLIST) \
+	  > $(BUILD)/tests/netlist_renamed.v
+	@test $$(diff $(NETLIST) $(BUILD)/tests/netlist_renamed.v | grep -c '^>') -eq 1 \
+	  || { echo "test-cell-area: FAIL, no register was renamed"; exit 1; }
+	@if env $(CELL_AREA_ENV) NETLIST=$(BUILD)/tests/netlist_renamed.v $(PNR_COMMAND) scripts/cell_area_classes.tcl \
+	  > $(BUILD)/tests/cell_area_renamed.log 2>&1; then \
+	  echo "test-cell-area: FAIL, the report passed a register missing from the netlist"; exit 1; fi
+	@grep 'CELL AREA FAIL: layout has 1 cells in no class' $(BUILD)/tests/cell_area_renamed.log \
+	  || { echo "test-cell-area: FAIL, the report stopped without naming the cell"; \
+	  tail -3 $(BUILD)/tests/cell_area_renamed.log; exit 1; }
+	@echo "test-cell-area: PASS, the report failed on both inputs, as it must"

@@ -121,14 +121,20 @@ set root_net [output_net $root_mux]
 set root_point [iterm_point [$root_mux findITerm X]]
 
 # BAND
-# The band lies above the macros. Its middle row carries the trunk and the tree along it.
-set band_bottom 0
+# The band lies between the tiers of macros. Its middle row carries the trunk and the tree along it.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set band_bottom [$core yMin]
+set band_top [$core yMax]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $core_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
   }
 }
-set trunk_y [expr {($band_bottom + [$core yMax]) / 2}]
+set trunk_y [expr {($band_bottom + $band_top) / 2}]
 
 # GATE COPIES
 # A gate gets a copy for each bank of its registers, the banks taken region by region. The gate itself keeps the

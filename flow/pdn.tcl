@@ -29,10 +29,17 @@ set strap_width 1.6
 # Every bar gets a met5 strap centred on it, across the whole core, so that the strap also crosses the met4 straps
 # of the channels. The macros of a row share these heights.
 set bars {}
-set macro_top 0.0
+set core_middle [expr {($core_y0 + $core_y1) / 2}]
+set band_bottom $core_y0
+set band_top $core_y1
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set macro_top [expr {max($macro_top, [microns [[$inst getBBox] yMax]])}]
+  set box [$inst getBBox]
+  if {[microns [$box yMin]] < $core_middle} {
+    set band_bottom [expr {max($band_bottom, [microns [$box yMax]])}]
+  } else {
+    set band_top [expr {min($band_top, [microns [$box yMin]])}]
+  }
   foreach {pin net} {vccd1 VPWR vssd1 VGND} {
     foreach shape [[$inst findITerm $pin] getGeometries] {
       lassign $shape layer box
@@ -61,10 +68,10 @@ set met4_pitch [expr {12 * $reserved_pitch}]
 add_pdn_stripe -grid core -layer met4 -width $strap_width -pitch $met4_pitch \
   -spacing [expr {$met4_pitch / 2 - $strap_width}] -offset [expr {$midway - $core_x0}] -starts_with POWER
 
-# Met5 straps over the band north of the macro block, at the regular pitch; the count is for each net.
+# Met5 straps over the band between the tiers, at the regular pitch; the count is for each net.
 set met5_pitch 54.4
-set band_first [expr {$macro_top + 10.0}]
-set band_straps [expr {int(($core_y1 - $band_first - $met5_pitch / 2 - $strap_width) / $met5_pitch) + 1}]
+set band_first [expr {$band_bottom + 10.0}]
+set band_straps [expr {int(($band_top - 10.0 - $band_first - $met5_pitch / 2 - $strap_width) / $met5_pitch) + 1}]
 add_pdn_stripe -grid core -layer met5 -width $strap_width -pitch $met5_pitch \
   -spacing [expr {$met5_pitch / 2 - $strap_width}] -offset [expr {$band_first - $core_y0}] \
   -number_of_straps $band_straps -starts_with GROUND

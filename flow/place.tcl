@@ -10,13 +10,33 @@ source [file join [file dirname [info script]] padding.tcl]
 
 # SRAM INTERFACE REGISTERS
 # A register that drives an SRAM input, or takes its read data, stands just outside the macro's keep-out beside
-# its pin. Where it serves several pins (the upper and lower macro of a column share address and write data), it
-# stands beside the one nearest the band: at the middle of the pins, a column's write data registers all met at
-# the seam's mouth and overflowed it. Held there through global placement, these are the only cells in the
-# channels, the seam and the strip, so that the read data path of half a cycle stays short and the channels carry
-# only their own macros' traffic.
+# its pin. Where it serves several pins (the macros of a group share address and write data), it stands beside the
+# one nearest the band: at the middle of the pins, a column's write data registers all met at one channel's mouth
+# and overflowed it. Held there through global placement, these are the only cells in the channels, so that the
+# read data path of half a cycle stays short and the channels carry only their own macros' traffic.
 set block [ord::get_db_block]
 set pin_clearance 6.0
+
+# The band lies between the tiers: above the macros in the south half of the core and below those in the north.
+set core_box [$block getCoreArea]
+set core_middle [expr {([$core_box yMin] + [$core_box yMax]) / 2}]
+set band_bottom [$core_box yMin]
+set band_top [$core_box yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMin] < $core_middle} {
+    set band_bottom [expr {max($band_bottom, [$box yMax])}]
+  } else {
+    set band_top [expr {min($band_top, [$box yMin])}]
+  }
+}
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+proc nearest_band {points} {
+  return [lindex [lsort -real -index 0 [lmap point $points {
+    list [expr {abs([lindex $point 1] - $::band_middle)}] {*}$point
+  }]] 0]
+}
 proc is_register {inst} {
   return [regexp {__s?e?df} [[$inst getMaster] getName]]
 }
@@ -89,15 +109,19 @@ foreach macro [$block getInsts] {
   }
 }
 
-# A register whose pins lie far apart (in more than one channel) is left to the placer.
+# A register whose pins lie far apart, in more than one channel or in both tiers, is left to the placer. Held in
+# one channel, a register that serves both tiers (the pool's and the diagonal buffer's write data) took its input
+# from the band and sent its output back to the other tier through the same channel mouth, which overflowed.
 set held {}
 dict for {name points} $targets {
   set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
   set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  if {$spread_x > 100 * [$block getDbUnitsPerMicron]} continue
+  set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$spread_x > 100 * [$block getDbUnitsPerMicron] || $spread_y > $band_top - $band_bottom} continue
   set inst [$block findInst $name]
   set master [$inst getMaster]
-  lassign [lindex [lsort -real -decreasing -index 1 $points] 0] x y
+  lassign [lrange [nearest_band $points] 1 2] x y
   set x [expr {round($x - [$master getWidth] / 2.0)}]
   set y [expr {round($y - [$master getHeight] / 2.0)}]
   $inst setLocation $x $y
@@ -107,9 +131,9 @@ dict for {name points} $targets {
 puts "place: [llength $held] SRAM interface registers held beside their pins of [dict size $targets] found"
 
 # COLUMN-HALF SELECT
-# The read data registers of a column's two macros meet in one gate, which the channel widths assume stands in
-# the channel. Left to the placer it went to the band, so both halves ran up the channel, and the upper half of
-# the channel between ring columns 3 and 4 overflowed. Each such gate is held beside the upper macro's register.
+# The read data registers of the two macros that face each other across a channel meet in one gate, which the
+# channel widths assume stands in the channel. Left to the placer it went to the band, so both halves ran along
+# the channel, which then overflowed. Each such gate is held beside the register nearer the band, on its band side.
 set read_registers {}
 foreach inst $held {
   foreach iterm [$inst getITerms] {
@@ -140,14 +164,15 @@ dict for {gate registers} $select_gates {
   set places [lmap register [dict keys $registers] {[$block findInst $register] getLocation}]
   set xs [lmap place $places {lindex $place 0}]
   if {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > 100 * [$block getDbUnitsPerMicron]} continue
-  lassign [lindex [lsort -integer -decreasing -index 1 $places] 0] x y
+  lassign [lrange [nearest_band $places] 1 2] x y
   set inst [$block findInst $gate]
-  $inst setLocation $x [expr {$y + 4 * [$block getDbUnitsPerMicron]}]
+  set step [expr {($y < $band_middle ? 4 : -4) * [$block getDbUnitsPerMicron]}]
+  $inst setLocation $x [expr {round($y + $step)}]
   $inst setPlacementStatus FIRM
   lappend held $inst
   incr held_selects
 }
-puts "place: $held_selects column-half select gates held beside the upper macro's read register"
+puts "place: $held_selects read select gates held beside the read register nearer the band"
 
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]

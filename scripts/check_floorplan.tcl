@@ -104,7 +104,7 @@ dict for {x members} $by_x {
   lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} $members] lower upper
   set pair [list [$lower getOrient] [$upper getOrient]]
   if {$pair ni {{MYR90 R90} {R270 MXR90}}} {
-    fail "column at x = [um $x] is $pair; its port-0 control edges must face the seam"
+    fail "column at x = [um $x] is $pair; its port-0 control edges must face the band between the tiers"
   }
 }
 pass "[llength $macros] macros checked for orientation, column pairs, keep-outs and track phase"

@@ -50,8 +50,8 @@ from_ns = "first_output_ns"
 to_ns = "last_output_ns"
 # Feed points written by scripts/power_sources.py from the final DEF: where the chip's straps meet the block, the
 # west and east ends of every second met5 strap and the north and south ends of every second met4 strap.
-sources.VPWR = [["met5", 9.28, 15.30], ["met5", 3498.56, 15.30], ["met5", 9.28, 703.46], ["met5", 3502.82, 703.46], ["met5", 9.28, 755.14], ["met5", 3502.82, 755.14], ["met5", 9.28, 1469.81], ["met5", 3502.82, 1469.81], ["met5", 9.28, 1578.61], ["met5", 3502.82, 1578.61], ["met5", 9.28, 1687.41], ["met5", 3502.82, 1687.41], ["met5", 9.28, 1796.21], ["met5", 3502.82, 1796.21], ["met5", 9.28, 1905.01], ["met5", 3502.82, 1905.01], ["met5", 9.28, 2013.81], ["met5", 3502.82, 2013.81], ["met5", 9.28, 2122.61], ["met5", 3502.82, 2122.61], ["met4", 21.16, 8.92], ["met4", 21.16, 2188.84], ["met4", 131.56, 8.92], ["met4", 131.56, 2188.84], ["met4", 241.96, 8.92], ["met4", 241.96, 2188.84], ["met4", 352.36, 8.92], ["met4", 352.36, 2188.84], ["met4", 462.76, 8.92], ["met4", 462.76, 2188.84], ["met4", 573.16, 8.92], ["met4", 573.16, 2188.84], ["met4", 683.56, 8.92], ["met4", 683.56, 2188.84], ["met4", 793.96, 8.92], ["met4", 793.96, 2188.84], ["met4", 904.36, 8.92], ["met4", 904.36, 2188.84], ["met4", 1014.76, 8.92], ["met4", 1014.76, 2188.84], ["met4", 1125.16, 8.92], ["met4", 1125.16, 2188.84], ["met4", 1235.56, 8.92], ["met4", 1235.56, 2188.84], ["met4", 1345.96, 8.92], ["met4", 1345.96, 2188.84], ["met4", 1456.36, 8.92], ["met4", 1456.36, 2188.84], ["met4", 1566.76, 8.92], ["met4", 1566.76, 2188.84], ["met4", 1677.16, 8.92], ["met4", 1677.16, 2188.84], ["met4", 1787.56, 8.92], ["met4", 1787.56, 2188.84], ["met4", 1897.96, 8.92], ["met4", 1897.96, 2188.84], ["met4", 2008.36, 8.92], ["met4", 2008.36, 2188.84], ["met4", 2118.76, 8.92], ["met4", 2118.76, 2188.84], ["met4", 2229.16, 8.92], ["met4", 2229.16, 2188.84], ["met4", 2339.56, 8.92], ["met4", 2339.56, 2188.84], ["met4", 2449.96, 8.92], ["met4", 2449.96, 2188.84], ["met4", 2560.36, 8.92], ["met4", 2560.36, 2188.84], ["met4", 2670.76, 8.92], ["met4", 2670.76, 2188.84], ["met4", 2781.16, 8.92], ["met4", 2781.16, 2188.84], ["met4", 2891.56, 8.92], ["met4", 2891.56, 2188.84], ["met4", 3001.96, 8.92], ["met4", 3001.96, 2188.84], ["met4", 3112.36, 8.92], ["met4", 3112.36, 2188.84], ["met4", 3222.76, 8.92], ["met4", 3222.76, 2188.84], ["met4", 3333.16, 8.92], ["met4", 3333.16, 2188.84], ["met4", 3443.56, 8.92], ["met4", 3443.56, 2188.84]]
-sources.VGND = [["met5", 9.28, 18.70], ["met5", 3498.56, 18.70], ["met5", 9.28, 706.86], ["met5", 3502.82, 706.86], ["met5", 9.28, 751.74], ["met5", 3502.82, 751.74], ["met5", 9.28, 1442.61], ["met5", 3502.82, 1442.61], ["met5", 9.28, 1551.41], ["met5", 3502.82, 1551.41], ["met5", 9.28, 1660.21], ["met5", 3502.82, 1660.21], ["met5", 9.28, 1769.01], ["met5", 3502.82, 1769.01], ["met5", 9.28, 1877.81], ["met5", 3502.82, 1877.81], ["met5", 9.28, 1986.61], ["met5", 3502.82, 1986.61], ["met5", 9.28, 2095.41], ["met5", 3502.82, 2095.41], ["met4", 48.76, 6.20], ["met4", 48.76, 2191.56], ["met4", 159.16, 6.20], ["met4", 159.16, 2191.56], ["met4", 269.56, 6.20], ["met4", 269.56, 2191.56], ["met4", 379.96, 6.20], ["met4", 379.96, 2191.56], ["met4", 490.36, 6.20], ["met4", 490.36, 2191.56], ["met4", 600.76, 6.20], ["met4", 600.76, 2191.56], ["met4", 711.16, 6.20], ["met4", 711.16, 2191.56], ["met4", 821.56, 6.20], ["met4", 821.56, 2191.56], ["met4", 931.96, 6.20], ["met4", 931.96, 2191.56], ["met4", 1042.36, 6.20], ["met4", 1042.36, 2191.56], ["met4", 1152.76, 6.20], ["met4", 1152.76, 2191.56], ["met4", 1263.16, 6.20], ["met4", 1263.16, 2191.56], ["met4", 1373.56, 6.20], ["met4", 1373.56, 2191.56], ["met4", 1483.96, 6.20], ["met4", 1483.96, 2191.56], ["met4", 1594.36, 6.20], ["met4", 1594.36, 2191.56], ["met4", 1704.76, 6.20], ["met4", 1704.76, 2191.56], ["met4", 1815.16, 6.20], ["met4", 1815.16, 2191.56], ["met4", 1925.56, 6.20], ["met4", 1925.56, 2191.56], ["met4", 2035.96, 6.20], ["met4", 2035.96, 2191.56], ["met4", 2146.36, 6.20], ["met4", 2146.36, 2191.56], ["met4", 2256.76, 6.20], ["met4", 2256.76, 2191.56], ["met4", 2367.16, 6.20], ["met4", 2367.16, 2191.56], ["met4", 2477.56, 6.20], ["met4", 2477.56, 2191.56], ["met4", 2587.96, 6.20], ["met4", 2587.96, 2191.56], ["met4", 2698.36, 6.20], ["met4", 2698.36, 2191.56], ["met4", 2808.76, 6.20], ["met4", 2808.76, 2191.56], ["met4", 2919.16, 6.20], ["met4", 2919.16, 2191.56], ["met4", 3029.56, 6.20], ["met4", 3029.56, 2191.56], ["met4", 3139.96, 6.20], ["met4", 3139.96, 2191.56], ["met4", 3250.36, 6.20], ["met4", 3250.36, 2191.56], ["met4", 3360.76, 6.20], ["met4", 3360.76, 2191.56], ["met4", 3471.16, 6.20], ["met4", 3471.16, 2191.56]]
+sources.VPWR = [["met5", 9.28, 11.22], ["met5", 3384.60, 11.22], ["met5", 9.28, 725.89], ["met5", 3384.60, 725.89], ["met5", 9.28, 834.69], ["met5", 3384.60, 834.69], ["met5", 9.28, 943.49], ["met5", 3384.60, 943.49], ["met5", 9.28, 1052.29], ["met5", 3384.60, 1052.29], ["met5", 9.28, 1161.09], ["met5", 3384.60, 1161.09], ["met5", 9.28, 1269.89], ["met5", 3384.60, 1269.89], ["met5", 9.28, 1378.69], ["met5", 3384.60, 1378.69], ["met5", 9.28, 2113.10], ["met5", 3384.60, 2113.10], ["met4", 462.76, 8.92], ["met4", 462.76, 2118.12], ["met4", 1401.16, 8.92], ["met4", 1401.16, 2118.12], ["met4", 2394.76, 8.92], ["met4", 2394.76, 2118.12], ["met4", 2891.56, 8.92], ["met4", 2891.56, 2118.12]]
+sources.VGND = [["met5", 9.28, 7.82], ["met5", 3384.60, 7.82], ["met5", 9.28, 698.69], ["met5", 3384.60, 698.69], ["met5", 9.28, 807.49], ["met5", 3384.60, 807.49], ["met5", 9.28, 916.29], ["met5", 3384.60, 916.29], ["met5", 9.28, 1025.09], ["met5", 3384.60, 1025.09], ["met5", 9.28, 1133.89], ["met5", 3384.60, 1133.89], ["met5", 9.28, 1242.69], ["met5", 3384.60, 1242.69], ["met5", 9.28, 1351.49], ["met5", 3384.60, 1351.49], ["met5", 9.28, 2116.50], ["met5", 3384.60, 2116.50], ["met4", 435.16, 6.20], ["met4", 435.16, 2116.30], ["met4", 931.96, 6.20], ["met4", 931.96, 2116.30], ["met4", 1870.36, 6.20], ["met4", 1870.36, 2116.30], ["met4", 2367.16, 6.20], ["met4", 2367.16, 2116.30], ["met4", 2919.16, 6.20], ["met4", 2919.16, 2116.30]]
 
 [[fault]]
 name = "tx_valid_unreset"

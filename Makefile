@@ -220,7 +220,7 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 # SIGN-OFF
 # Rebuilds every stage from the committed sources, runs the project's own checks, then the sign-off command.
 # The project's own checks, then the complete sign-off run, which runs even when a check fails.
-PROJECT_CHECKS := compliance test-compliance skew scan-sim test-scan-sim equiv test-equiv-layout xcheck xcheck-netlist rate test-rate \
+PROJECT_CHECKS := compliance test-compliance skew test-skew-read scan-sim test-scan-sim equiv test-equiv-layout xcheck xcheck-netlist rate test-rate \
   check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check compare-views \
   test-compare-views check-views-top test-views-top routed-timing sram-unit test-sram-unit line-record-unit test-mutant-94 bench-four-state test-port-check test-mutant-equiv
 signoff: gds views

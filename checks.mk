@@ -11,7 +11,7 @@ EQUIV_LAYOUT := $(wildcard $(FINAL_NETLIST))
 EQUIV_NETLIST ?= $(if $(EQUIV_LAYOUT),$(PLACED_NETLIST),$(NETLIST))
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: rate test-rate skew signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit line-record-unit \
+.PHONY: rate test-rate skew test-skew-read signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit line-record-unit \
   test-mutant-94 bench-four-state test-port-check scan-sim test-scan-sim equiv test-equiv-layout test-compliance \
   check-abstract test-abstract-check check
 
@@ -237,10 +237,24 @@ skew: $(SKEW_DEF)
 	@status=0; for mode in func shift; do for lib in $(SLOW_LIB) $(FAST_LIB); do \
 	  corner=$$(basename $$lib .lib | sed 's/sky130_fd_sc_hd__//'); \
 	  env SKEW_LEFS="$(NETLIST_LEFS)" SKEW_LIBS="$$lib $(SRAM_LIB)" SKEW_DEF=$(SKEW_DEF) \
-	    SKEW_SDC=constraints/$$mode.sdc SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT=0.6 PORT_LIMIT=0.25 PLATFORM_DIR=$(PLATFORM_DIR) \
+	    SKEW_SDC=constraints/$$mode.sdc SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT=0.6 PORT_LIMIT=0.25 READ_LIMIT=0.1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -exit -no_splash scripts/clock_skew.tcl > $(BUILD)/skew/$$mode.$$corner.log 2>&1 || status=1; \
 	  echo "$$mode $$corner: $$(grep -E '^mean|^port registers|^sram read data|SKEW (PASS|FAIL)' $(BUILD)/skew/$$mode.$$corner.log | tr '\n' ' ')"; \
 	done; done; exit $$status
+
+# The read data check must fail on the same layout with one macro's clock pin moved ahead of its delay buffers.
+# Wires are estimated from placement, since the extraction no longer matches the edited netlist.
+test-skew-read: $(SKEW_DEF)
+	@mkdir -p $(BUILD)/skew_bypassed
+	$(PYTHON_EXE) scripts/bypass_sram_clock_delay.py $(SKEW_DEF) $(BUILD)/skew_bypassed/$(TOP).def
+	@if env SKEW_LEFS="$(NETLIST_LEFS)" SKEW_LIBS="$(SLOW_LIB) $(SRAM_LIB)" SKEW_DEF=$(BUILD)/skew_bypassed/$(TOP).def \
+	  SKEW_SDC=constraints/func.sdc SKEW_SPEF= SKEW_LIMIT=0.6 PORT_LIMIT=0.25 READ_LIMIT=0.1 PLATFORM_DIR=$(PLATFORM_DIR) \
+	  openroad -exit -no_splash scripts/clock_skew.tcl > $(BUILD)/skew_bypassed/run.log 2>&1; then \
+	  echo "test-skew-read: FAIL, the bypassed layout passed"; exit 1; fi
+	@grep -m1 '^sram read data' $(BUILD)/skew_bypassed/run.log || { echo "test-skew-read: FAIL, no read data line"; exit 1; }
+	@awk '/^sram read data/ {found = 1; if ($$8 > 0.1) over = 1} END {exit !(found && over)}' $(BUILD)/skew_bypassed/run.log \
+	  || { echo "test-skew-read: FAIL, the bypassed macro is within the read data limit"; exit 1; }
+	@echo "test-skew-read: PASS, the bypassed layout failed the read data limit, as it must"
 
 # FRAME RATE AT 1280x720, 60 Hz
 # Two back-to-back 640x360 input frames, always valid and always ready; the output frame period must fit in

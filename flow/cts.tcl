@@ -84,6 +84,125 @@ dict for {corner arrivals} [::clock_arrival::sinks clk_core] {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $worst_port]
 }
 
+# SRAM READ DATA CLOCKS
+# The macro drives dout after the falling edge and a read data register beside it takes dout at the next rising
+# edge, which may clock the macro again. The macro's view has no arc from that edge to dout, so the register's
+# edge must not come later than the macro's. The tree clocked the registers, which stand along the channel, after
+# their macro, whose port gate stands at the band. Each macro clock pin gets clock buffers between its port gate and
+# the pin, one round at a time, until its latest read data register comes no later than the pin at both corners,
+# as make skew measures it: the register late against the pin early, less the derates' spread on the clock path
+# that both share. The buffers scale with the corner as the tree above the registers does.
+set sram_delay_cell [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set sram_delay_buffers {}
+# Early or late rising-edge arrival of clk_core at a pin, at one corner.
+proc clock_edge {pin corner bound} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+  if {[regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    return [expr {$bound eq "early" ? $early : $late}]
+  }
+  return ""
+}
+proc clock_source {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+# Driver pins from the given clock pin back to the root mux, nearest first.
+proc clock_path {pin} {
+  set path {}
+  set driver [clock_source $pin]
+  while {$driver ne "" && [llength $path] < 64} {
+    lappend path [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set gate_clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $gate_clock] == 1} {
+      set inputs $gate_clock
+    }
+    if {[llength $inputs] != 1} break
+    set driver [clock_source [lindex $inputs 0]]
+  }
+  return $path
+}
+proc read_offset {wrapper port macro_pin corner} {
+  set edge [clock_edge $macro_pin $corner early]
+  if {$edge eq ""} {
+    return ""
+  }
+  set macro_path [clock_path $macro_pin]
+  set worst ""
+  foreach register [get_cells -quiet "$wrapper.rdata$port\[*\]*"] {
+    set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+    set late [clock_edge $clock_pin $corner late]
+    if {$late eq ""} continue
+    set spread 0.0
+    foreach name [clock_path $clock_pin] {
+      if {$name in $macro_path} {
+        set common [get_pins $name]
+        set spread [expr {[clock_edge $common $corner late] - [clock_edge $common $corner early]}]
+        break
+      }
+    }
+    set offset [expr {$late - $edge - $spread}]
+    if {$worst eq "" || $offset > $worst} {
+      set worst $offset
+    }
+  }
+  return $worst
+}
+for {set round 1} {$round <= 6} {incr round} {
+  set added 0
+  set worst ""
+  foreach macro [get_cells -quiet -hierarchical *u_macro] {
+    set wrapper [string range [get_full_name $macro] 0 end-8]
+    foreach port {0 1} {
+      set macro_pin [get_pins -quiet [get_full_name $macro]/clk$port]
+      if {[llength $macro_pin] == 0} continue
+      set offset ""
+      foreach corner {slow fast} {
+        set value [read_offset $wrapper $port $macro_pin $corner]
+        if {$value ne "" && ($offset eq "" || $value > $offset)} {
+          set offset $value
+        }
+      }
+      if {$offset eq ""} continue
+      if {$worst eq "" || $offset > $worst} {
+        set worst $offset
+      }
+      if {$offset <= 0.0} continue
+      set iterm [[$block findInst [get_full_name $macro]] findITerm clk$port]
+      set net [$iterm getNet]
+      set name "sram_clock_delay_[llength $sram_delay_buffers]"
+      set buffer [odb::dbInst_create $block $sram_delay_cell $name]
+      set output [odb::dbNet_create $block ${name}_clk]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $iterm disconnect
+      $iterm connect $output
+      lassign [iterm_point $iterm] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend sram_delay_buffers $buffer
+      incr added
+    }
+  }
+  puts [format "cts: read data round %d, latest register %.3f ns after its macro's clock pin, %d buffers added" \
+    $round $worst $added]
+  if {$added == 0} break
+  detailed_placement
+  estimate_parasitics -placement
+}
+foreach buffer $sram_delay_buffers {
+  $buffer setDoNotTouch 1
+}
+
 # REPAIR
 # Setup at the slow corner, hold at the fast one with a margin for the routed wires.
 repair_timing -setup

@@ -1,6 +1,6 @@
 # CLOCK SKEW AND PORT REGISTER ARRIVAL
-# One mode and one corner a run: SKEW_LIBS, SKEW_LEFS, SKEW_DEF, SKEW_SDC, optional SKEW_SPEF; SKEW_LIMIT and
-# PORT_LIMIT in ns. Exits 1 on a miss, and when a figure cannot be taken.
+# One mode and one corner a run: SKEW_LIBS, SKEW_LEFS, SKEW_DEF, SKEW_SDC, optional SKEW_SPEF; SKEW_LIMIT,
+# PORT_LIMIT and READ_LIMIT in ns. Exits 1 on a miss, and when a figure cannot be taken.
 foreach lef $::env(SKEW_LEFS) {
   read_lef $lef
 }
@@ -19,6 +19,7 @@ if {[info exists ::env(SKEW_SPEF)] && $::env(SKEW_SPEF) ne ""} {
 
 set skew_limit $::env(SKEW_LIMIT)
 set port_limit $::env(PORT_LIMIT)
+set read_limit $::env(READ_LIMIT)
 
 proc arrival {pin} {
   set value [get_property $pin arrival_max_rise]
@@ -96,8 +97,46 @@ puts [format "port registers %d, farthest from the mean by %.3f ns at %s (limit 
 
 # SRAM READ DATA CLOCKS
 # The macro's view has no arc from a rising clock edge to dout, so no timing check covers a read data register
-# that takes dout at the edge that clocks the macro again. Reported, not judged: how far the latest register edge
-# comes after the earliest macro edge, for each used read port.
+# that takes dout at the edge that clocks the macro again. For each used read port, the latest register edge (late)
+# may come at most READ_LIMIT after the macro's edge (early), less the derates' spread on the clock path that both
+# share, as a timing check's common path credit would give.
+proc clock_source {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 0} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $drivers] != 1} {
+    return ""
+  }
+  return [lindex $drivers 0]
+}
+proc clock_path {pin} {
+  set path {}
+  set driver [clock_source $pin]
+  while {$driver ne "" && [llength $path] < 64} {
+    lappend path [get_full_name $driver]
+    set cell [get_cells -of_objects $driver]
+    set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+    set gate_clock [get_pins -quiet [get_full_name $cell]/CLK]
+    if {[llength $gate_clock] == 1} {
+      set inputs $gate_clock
+    }
+    if {[llength $inputs] != 1} break
+    set driver [clock_source [lindex $inputs 0]]
+  }
+  return $path
+}
+proc common_spread {path_a path_b} {
+  foreach name $path_a {
+    if {$name in $path_b} {
+      set pin [get_pins $name]
+      return [expr {[arrival $pin] - [get_property $pin arrival_min_rise]}]
+    }
+  }
+  return 0.0
+}
+set read_ports 0
 set offset_worst ""
 foreach macro [get_cells -quiet -hierarchical *u_macro] {
   set wrapper [string range [get_full_name $macro] 0 end-8]
@@ -107,10 +146,13 @@ foreach macro [get_cells -quiet -hierarchical *u_macro] {
     if {[llength $macro_pin] == 0 || [llength $registers] == 0} continue
     set macro_edge [get_property $macro_pin arrival_min_rise]
     if {![string is double -strict $macro_edge] || abs($macro_edge) > 1e6} continue
+    incr read_ports
+    set macro_path [clock_path $macro_pin]
     foreach register $registers {
-      set value [arrival [get_pins -of_objects $register -filter "is_clock"]]
+      set clock_pin [get_pins -of_objects $register -filter "is_clock"]
+      set value [arrival $clock_pin]
       if {$value eq ""} continue
-      set offset [expr {$value - $macro_edge}]
+      set offset [expr {$value - $macro_edge - [common_spread [clock_path $clock_pin] $macro_path]}]
       if {$offset_worst eq "" || $offset > $offset_worst} {
         set offset_worst $offset
         set offset_port "$wrapper clk$port"
@@ -119,12 +161,13 @@ foreach macro [get_cells -quiet -hierarchical *u_macro] {
   }
 }
 if {$offset_worst eq ""} {
-  puts "sram read data: no macro clock pin with read data registers was found"
-} else {
-  puts [format "sram read data registers clocked up to %.3f ns after their macro's clock pin, at %s" $offset_worst $offset_port]
+  puts "SKEW FAIL: no macro clock pin with read data registers was found"
+  exit 1
 }
+puts [format "sram read data registers clocked up to %.3f ns after their macro's clock pin, at %s, %d read ports (limit %.3f)" \
+  $offset_worst $offset_port $read_ports $read_limit]
 
-if {$skew > $skew_limit || $port_worst > $port_limit} {
+if {$skew > $skew_limit || $port_worst > $port_limit || $offset_worst > $read_limit} {
   puts "SKEW FAIL"
   exit 1
 }

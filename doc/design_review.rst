@@ -364,6 +364,77 @@ in the README as weaknesses.
      - Minor
      - The functional ECO balances the routed tree across all quarters with a 0.3 ns bound.
      - ``make skew`` (0.509 ns at the slow corner in the release 1.1 run)
+   * - R46
+     - Release 1.2 floorplan. The pool's read channel counted its read buses at one half, as if paired, and
+       global routing at 35% fill overflowed only there; the review also counts its read address and selects
+       (68 nets in the lower tier is too low, 73 or more).
+     - Major
+     - The count pairs read buses only for the two halves of a ring slot; the pool's read buses count in full
+       (104 nets in the upper tier with the output stream, 107.9 um). The read address and selects leave by the
+       band-facing short edge, not the channel.
+     - runs/18_two_tiers.rst (global route of the corrected outline)
+   * - R47
+     - The chosen outline was not shown to route in the plan's table.
+     - Major
+     - The corrected outline was laid out to the GDS before release: no router rule or antenna violation, setup
+       and hold met at the ECO stage (runs/18_two_tiers.rst).
+     - runs/18_two_tiers.rst; the release 1.2 run
+   * - R48
+     - With both tiers flush with the core's edges, every macro's port-1 short edge faces the edge. The pool's
+       used read controls (csb1, addr1) and the other macros' tie-offs have only the 5.4 um die margin.
+     - Serious
+     - No change in the floorplan. The detailed router reached every pin without a rule violation in the layout
+       of runs/18, and sign-off's DRC and LVS judge the GDS. A strip of about 20 um would cost 0.135 mm2 and is
+       the fix should either fail.
+     - sign-off's drc, lvs and routing checks in the release 1.2 run
+   * - R49
+     - The read data bound of 0.10 ns takes no hold from the macro yet lets the register come 0.10 ns late, and the
+       flow closed its buffer loop at the slow corner only; at the fast corner 4 buffers would leave the register
+       0.06 ns late.
+     - Serious
+     - The clock tree stage now closes the loop at both corners and aims at the register coming no later than
+       the macro (0.00 ns). ``make skew`` keeps the 0.10 ns bound of this release's target as its limit, so the
+       margin between the aim and the limit absorbs routing.
+     - ``make skew`` at both corners and modes; ``make test-skew-read``
+   * - R50
+     - The measure without common path credit adds about 0.5 ns of derate spread on the shared trunk. The macro
+       pins then came 0.5 ns after the latest registers, so the skew over registers and macro pins read 1.03 ns
+       (limit 0.6) in the first layout of runs/18, and the macro inputs lose hold.
+     - Major
+     - The measure credits the derates' spread on the clock path that the register and the macro share, as a
+       timing check's common path credit does, in both the clock tree stage and ``make skew``. The stage then
+       adds 22 buffers in place of 48.
+     - ``make skew``; the stage's hold repair and sign-off's hold checks
+   * - R51
+     - Which sinks count for the 0.6 ns skew limit, once the macro pins are delayed.
+     - Major
+     - ``make skew`` keeps every register and macro clock pin in the skew group, as the plan's clock section says.
+     - ``make skew``
+   * - R52
+     - The pool's port-1 clock pin is the farthest from the root, with a long gated branch at the core's edge.
+     - Major
+     - No change: sign-off's clock pin slew check and ``make skew`` judge it.
+     - sign-off's clocks check in the release 1.2 run
+   * - R53
+     - Outline arithmetic: 37.7% not 37.8% by the stated areas, halos outside the core counted, the band's
+       placeable height, and the source of the 1.55 mm2 figure.
+     - Minor
+     - ``make check-outline`` gives the figure from the floorplan database, which the README quotes. The 1.55 mm2
+       is the cell area after the clock tree stage of the 55% layout (runs/18).
+     - ``make check-outline``
+   * - R54
+     - The band touches no north or south edge, so its feed is through met5 ends on the west and east edges and
+       the few met4 straps in the channels that reach the edges; the drop in the band's middle could not be
+       decided without a current.
+     - Minor
+     - The feed points are written from the final DEF by scripts/power_sources.py, and sign-off's ir check judges
+       the drop at the workload's power against 3% per rail.
+     - sign-off's ir check in the release 1.2 run
+   * - R55
+     - ``m_axis_tready`` and ``s_axis_tready`` budgets are not stated in the reviewed sections.
+     - Minor
+     - Stated in the plan's timing budgets and the constraints (unchanged since release 1.0).
+     - sign-off's sdc and slack checks
 
 Two cases closed without a change. The gate cannot glitch at the edges of a gated stretch, since the selects
 come from registers on the ungated clock and leave about 7 ns of the gate's setup, and a write followed at once by

@@ -287,6 +287,15 @@ such an edge.
      - port 0 at the end of a write cycle, port 1 at the end of a read issue cycle
      - port 1 only, the end of the following cycle
 
+The line buffer hands the window one column record a slot: the four stored pixels, the new pixel, the slot's
+flags and the frame's polyphase and conditioning settings. Every field of the record is loaded at the edge that
+ends slot phase 3 and holds through the other seven cycles of the slot, and the window loads it at the end of the
+tick cycle. A frame's new settings therefore reach the record at that edge of the frame's first slot, never
+earlier. The unit bench ``tests/unit/line_record_tb.sv`` (``make line-record-unit``) checks both rules over three
+frames with different settings, and ``make test-mutant-94`` sees it fail on sign-off's mutant 94, which loads the
+polyphase coefficient in the other phases. That mutant changes the record only in phases 2 and 3 of a frame's
+first slot, where the window never samples it, so the top-level bench cannot see it.
+
 The read data registers beside the macro are gated too. The macro drives ``dout`` after the falling edge of the
 access cycle, and the kit's model makes it unknown shortly after the port's next rising edge. A register behind
 the macro (``port0_taken``, ``port1_taken``, on the ungated clock) remembers that the port was selected, and its
@@ -297,11 +306,25 @@ turning unknown. Nothing in the design reads it outside the cycle it was loaded 
 too, so the register also loads after a write, and the model then gives it unknown data that nothing reads.
 
 The macro's view has no arc from the rising clock edge to ``dout``, so no timing check covers a read data register
-that takes ``dout`` at the same edge that clocks the macro again. The kit's model holds ``dout`` for 1 ns after
-that edge, a value that its own comment calls arbitrary. ``make skew`` reports how far the registers' edge comes
-after the macro's, which is 0.60 ns at most at the slow corner with the 5% derates (0.25 ns at the fast corner) in
-the release 1.1 run. This is an open weakness of the macro's view rather than of the gating, since the
-ungated design also took ``dout`` at the edge that clocked the macro again.
+that takes ``dout`` at the same edge that clocks the macro again, which happens on every back-to-back read. The
+kit's model holds ``dout`` for 1 ns after that edge, a value that its own comment calls arbitrary, so we take no
+hold time from the macro at all. The register's edge must then not come later than the macro's. ``make skew``
+compares, for each used read port, the latest read data register's late arrival with the macro pin's early
+arrival, both with the 5% derates, and fails above 0.10 ns at either corner. That bound asks the macro to hold
+``dout`` for 0.10 ns plus the register's hold time after its own edge, a tenth of what its model holds and a
+quarter of the smallest output delay in its view (0.38 ns from the falling edge at the typical corner). In
+release 1.1 the registers came up to 0.60 ns
+after the macro at the slow corner (0.25 ns at the fast one): they stand along the channel, up to 530 um from the
+band, below gate copies at the end of the region trees, while the macro's port gate stands at the band.
+
+The clock tree stage closes the gap by delay on the macro's side. After the tree is built, each macro clock pin
+gets a clkbuf_2 between its port gate and the pin, round by round, until its latest read data register comes no
+later than the pin at the slow corner by the same measure. A clkbuf_2 adds about 0.15 ns there. Since the
+buffers are cells of the clock tree's own kind, they scale between the corners as the tree above the registers
+does, and the fast corner follows. The delay moves the macro's edge later, which costs the read path (2.6 ns of
+setup slack in release 1.1) and the hold of the macro's inputs (0.11 ns at the fast corner in release 1.1), so the
+stage's hold repair runs after it. ``make test-skew-read`` moves one macro's clock pin ahead of its delay buffers
+in the final layout and sees ``make skew`` fail on it.
 
 In scan shift ``scan_en`` opens every gate, so the macros and read data registers see every edge of
 ``scan_clk``, as before. The select registers are on the scan chains, so during shift the macros take whatever
@@ -604,213 +627,172 @@ shifts a pattern through every chain on the netlist.
 Floorplan
 ---------
 
-The macros set the width. Seven columns of two macros lie along the south edge, rotated so that each long port-0
-edge faces a vertical channel. The channels open north into a logic band that spans the full width under the stream
-pins on the north edge.
+The macros set the width. Fourteen rotated macros stand in two tiers of seven columns, one tier along the core's
+south edge and one under its north edge, and the logic band lies between them across the full width. Each macro's
+long port-0 edge faces a vertical channel, and its short port-0 control edge (clk0, csb0, web0, addr0[8:2]) faces
+the band. The stream pins sit on the north edge over two channels, and the clock, reset and scan pins on the west
+edge at the middle of the band.
 
-- West to east: four line-ring columns under the input pins, one diagonal-buffer column, then two output-pool
-  columns under the output pins.
-- Each column is flipped so that both macros' port-0 short edges (clk0, csb0, web0, addr0[8:2]) face a horizontal
-  seam of about 40 um between them. A strip of about 20 um under the lower macro takes the port-1 tie cells, so the
-  macro block is 2 x 683.10 + 40 + 20 = 1426 um tall.
+- West to east: four line-ring columns, one diagonal-buffer column, then two output-pool columns.
+- The two halves of a ring slot face each other across a channel in one tier: slots 0 and 1 across the first
+  channel, in the lower and upper tier, and slots 2 and 3 across the second. Their half select stands in the
+  channel, so one read bus leaves it.
+- The diagonal buffer's port-0 edge faces the last ring column's unused port-1 edge. Its two halves stand in the two
+  tiers, and the select between them is in the band.
+- The two pool columns face each other with their read ports (port 1), so that the reader's address and the
+  output stream share one channel. Their write ports face the diagonal buffer's idle port-1 edge and the core's
+  east edge.
+- The input stream pins lie over the gap between the second and third ring columns, whose facing port-1 edges are
+  idle, and the output stream pins over the pool's read channel.
 - The band holds, west to east, the receiver, the window with weight application, polyphase and blend beside it,
-  then the accumulator, the lanes side by side, and reorder control with the transmitter. Only the covariance bus
-  (14 terms of 24 bits, one register stage at each lane) and the lane results cross the lanes.
-- SRAM interface registers sit in the channels next to the pins. A channel carries only its own macros' traffic.
-- Each rotated macro gets its own met5 straps centred on its met4 ring bars, which run horizontally once rotated.
+  then the accumulator, the lanes side by side, and reorder control with the transmitter.
+- SRAM interface registers sit in the channels next to their pins. A register that serves macros in both tiers
+  (the pool's and the diagonal buffer's write data) is left to the placer, which puts it in the band.
+- Each rotated macro gets met5 straps centred on its met4 ring bars, which run east to west once rotated.
+
+With the band between the tiers, no macro pin lies more than 530 um from the band, and each channel carries only
+its own tier's nets. In the floorplan of releases 1.0 to 1.1 (band above both tiers) the lower tier's nets ran
+the whole height of the upper tier, and each channel carried both tiers.
 
 Channel widths
 ~~~~~~~~~~~~~~
 
-We size each channel from the signals that run up it to the band, taking the usable vertical tracks of a channel
-as met2 at 0.46 um pitch and four of every five met4 tracks at 0.92 um, about 2.9 tracks per um. The first sizing,
-at 60% track fill, overflowed in every channel at the first global route (runs/03), so the channels are now sized
-for 30% fill, about 1.1 um a net. Back-to-back columns keep only a gap of about 11 um.
+A channel's width comes from the nets that leave it for the band, in the tier that has more. A net on several
+pins of the channel (address, write data) counts once. A read data net counts one half where both halves of a
+ring slot face the channel, since their select pairs them. The pool selects among four macros in the band, so
+both of its read buses count in full. Stream pins over a channel add their nets to its upper tier. Tied and open
+pins take no track out of the channel. A channel is sized to fill 35% of its raw vertical tracks (met2 at 0.46 um
+and four of every five met4 tracks at 0.92 um, 3.04 a um), 0.94 um a net, with a 5 um halo on both sides.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 20 15 15
+   :widths: 46 18 18 18
 
    * - Gap, west to east
-     - Signals to the band
+     - Nets, lower tier
+     - Nets, upper tier
      - Width
-     - Fill
-   * - line ring columns 1 and 2
-     - 124
-     - 149.3 um
-     - 30%
-   * - line ring columns 2 and 3 (back to back)
+   * - ring slots 0 and 1, both halves
+     - 62
+     - 62
+     - 71.1 um
+   * - ring columns 2 and 3, idle port-1 edges, input stream
      - 0
-     - 11.3 um
-     - n/a
-   * - line ring columns 3 and 4
-     - 124
-     - 149.3 um
-     - 30%
-   * - line ring column 4 and diagonal buffer (back to back)
-     - 0
-     - 11.3 um
-     - n/a
-   * - diagonal buffer and first pool column
-     - 98
-     - 121.7 um
-     - 30%
-   * - first and second pool columns
-     - 70
-     - 89.5 um
-     - 30%
-   * - second pool column and east edge
-     - 34
-     - 47.4 um
-     - 30%
+     - 36
+     - 48.1 um
+   * - ring slots 2 and 3, both halves
+     - 62
+     - 62
+     - 71.1 um
+   * - ring column 4 (idle) and diagonal buffer port 0
+     - 62
+     - 62
+     - 71.1 um
+   * - diagonal buffer (idle) and first pool column port 0
+     - 36
+     - 36
+     - 48.1 um
+   * - pool read ports, output stream
+     - 68
+     - 104
+     - 107.9 um
+   * - second pool column port 0 and east edge
+     - 36
+     - 36
+     - 44.2 um
 
-Every macro column also starts where both its edges stay at least 1.16 um from a reserved met4 track, since the
-unused port-1 edge pins can only be left on met4 (runs/04). The macro row then takes 3495.3 um.
+The fill of 35% comes from global routes of this arrangement at four fills (runs/18_two_tiers.rst). At 50% every
+channel mouth overflowed, at 40% the mouths of the pool's channels, and at 35% only the pool's read channel, whose
+read buses had been counted at one half as if they were paired. Every column also starts where both its edges stay
+at least 1.16 um from a reserved met4 track, so the columns and gaps take 3377.1 um.
 
 Outline
 ~~~~~~~
 
-We define utilization as standard-cell area over the core area left after the macros and their halos, and size
-the core for 55% at aspect 1.6 with the long edge north.
+Utilization is standard-cell area over the core area left after the macros and their 10 um halos, as the
+specification counts it. The core is the columns' width at aspect 1.6.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 24 24
 
    * - Quantity
-     - plan, LANES = 4
-     - built, LANES = 2
+     - release 1.1, band above
+     - release 1.2, band between
    * - Cell area after synthesis
-     - 1.25 mm2 (estimate)
-     - 1.156 mm2
-   * - Free core area needed at 55%
-     - 2.27 mm2
-     - 2.10 mm2
+     - 1.072 mm2
+     - 1.072 mm2
    * - Macros with 10 um halos
-     - 4.30 mm2
-     - 4.30 mm2
-   * - Macro row width
-     - 3236 um
+     - 4.297 mm2
+     - 4.297 mm2
+   * - Columns and gaps
      - 3495.3 um
+     - 3377.1 um
    * - Core
-     - 3242 x 2026 um
-     - 3495.5 x 2186.9 um (aspect 1.60)
+     - 3495.5 x 2186.9 um
+     - 3377.3 x 2113.4 um
    * - Die
-     - n/a
-     - 3512.1 x 2197.8 um
-   * - Utilization of the free core at the floorplan
-     - 55%
-     - 34.5%
+     - 3512.1 x 2197.8 um, 7.72 mm2
+     - 3393.9 x 2124.3 um, 7.21 mm2
+   * - Band
+     - 760 um tall, above both tiers
+     - 747 um tall, between the tiers
+   * - Starting utilization
+     - 32.0%
+     - 37.8%
 
-At LANES = 2 the macro row binds the outline, as the design review foresaw: the core is the macro row's width at
-aspect 1.6, and 55% cannot be reached. The band above the 1426 um macro block is about 760 um tall.
-
-The built column gives the figures of runs/12. Since release 1.1 the per-phase clock gating leaves 1.072 mm2 of
-synthesized cells, and ``make check-outline`` reads 32.0% at the floorplan on the same outline.
+The two tiers take 2 x 683.1 = 1366.2 um of the core's height, flush with its edges, and the band the rest.
 
 Outline at 55% starting utilization
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The specification's outline counts a 10 um halo round every macro. With 1,155,776 um2 of synthesized cells,
-55% needs 2.101 mm2 of free core, and the fourteen macros with their halos take 14 x 436.54 x 703.10 um
-= 4.297 mm2. The core is then 6.398 mm2, or 3199.8 x 2001.9 um at aspect 1.6, and the die with the present core
-margins is 3216.3 x 2012.8 um (6.47 mm2, against the 6.5 mm2 goal).
+At 55% the free core is 1.072 / 0.55 = 1.950 mm2, and with the macros and their halos the core is 6.247 mm2, 3161.6
+x 1977.4 um at aspect 1.6 (die 6.32 mm2). Seven columns take 2915.8 um, which leaves 246 um for the seven gaps.
+Less the column phase (about 16 um) and the halos (65 um), 165 um of channel remain for 398 nets in the gaps'
+busier tiers. At 0.33 um a net those need 131 um, so the channels would run at 80% of their raw vertical tracks,
+more than twice the 35% that routes, before any repair buffer, clock branch or scan chain. The band, 611 um tall
+at this outline, is 1.93 mm2 and would hold about 1.55 mm2 of cells after the clock tree and 0.10 mm2 of padding
+sites, 85%. Either limit alone stops the outline.
 
-Orientation. In R0 or MX the port-0 long edge carries 72 met4 pins on an irregular pitch of 4.4 to 6.8 um, and
-a met4 pin on the macro's edge is reached only by met4 from outside the footprint. A wire of 0.3 um beside a
-reserved track (0.3 um wide, 4.6 um apart) needs 0.6 um between centres. We swept the macro's x offset over the
-whole 4.6 um period (scripts/reserved_pin_access.py): at the best offset 15 of the 72 port-0 pins and 6 of the 35
-port-1 pins still fall within 0.6 um of a reserved track, so rows in R0 or MX cannot be wired without shapes on
-reserved tracks. Rotated, the met4 pins lie along a vertical edge, and one column phase keeps both edges of a
-column 1.16 um clear of the tracks. The macros therefore stay rotated.
-
-Width. A rotated macro is 683.10 um tall, so a column holds two (1426.2 um with the seam and the strip) and
-three would need 2049 um. Fourteen macros need seven columns, 2915.8 um, and at a core width of 3199.8 um the five
-channels and the two back-to-back gaps share 284 um. The back-to-back gaps carry no nets, so the channels' 450
-nets to the band (table above) share 261.4 um and fill 59% of the raw vertical tracks, twice the sizing fill. Global routing has shown that 30% works (runs/04 and runs/07,
-where the only overflow was at the channel mouths) and that 60% overflowed in every channel (runs/03).
-
-Band. Above the 1426 um macro block the band is 3200 x 566 um, 1.81 mm2 inside the halo, and the channels take only
-the interface registers, at most 1,274 of them and about 0.04 mm2. The band then carries 1.12 mm2 of cells, 1.21
-mm2 with the padding sites of every cell that has five or more signal pins, so it starts at 67% and ends near 77%
-once taps, repair and the clock tree are added. A final 68% has routed clean on sky130hd, and 74% has not.
-
-Each of the two limits alone stops the specified outline. We lay out three variants and judge each at placement
-and global route:
+We laid the two-tier arrangement out at the specified outline and at three wider channel fills, and judged each at
+global route (runs/18_two_tiers.rst). The runs/08 variants judged the earlier arrangement: seven columns at the
+specified outline (A), unrotated rows (B, stopped by pin access against the reserved tracks) and wider channels (C).
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 42 50
+   :widths: 30 26 44
 
-   * - Variant
-     - Change
-     - What it tests
-   * - A
-     - Seven rotated columns at the specified outline. The channels share the width left by the columns in
-       proportion to their nets (``OUTLINE_MODE = utilization``), and global placement targets 85% density.
-     - Whether the channels and the band route at 59% channel fill and 67% band density.
-   * - B
-     - Rows of macros in R0 and MX at the specified outline, port-0 edges facing shared horizontal channels.
-     - Pin access against the reserved met4 tracks, decided at the floorplan by the offset sweep above.
-   * - C
-     - Seven rotated columns with the channels at the highest fill that variant A's global-route map supports,
-       and the outline from the channels at aspect 1.6.
-     - The smallest outline of this arrangement that routes, and its starting utilization.
+   * - Outline
+     - Die, starting utilization
+     - Global route
+   * - two tiers, specified outline (channels share the width)
+     - 6.32 mm2, 54.9%
+     - 7,396 tracks over on 2,647 edges after 231 rounds, 144% at the worst gcell; stopped
+   * - two tiers, channels at 50% fill
+     - 6.61 mm2, 47.7%
+     - 3,406 tracks over on 1,788 edges, at every channel mouth
+   * - two tiers, channels at 40% fill
+     - 6.99 mm2, 40.8%
+     - 484 tracks over on 460 edges, at the mouths of most channels
+   * - two tiers, channels at 35% fill
+     - 7.21 mm2, 37.8%
+     - see runs/18_two_tiers.rst
 
-Macro placement is the same in variants A and C, and follows the data flow:
+The die area goal (6.5 mm2) and the 55% starting utilization therefore stay open. Release 1.2 takes the smallest
+of these outlines that routes.
 
-- The four line-ring columns lie at the west, under the input stream pins, with the receiver and the window in
-  the band above them. Columns 1 and 2 face one channel with their port-0 edges, as do columns 3 and 4, and the
-  pairs stand back to back with their unused port-1 edges.
-- The diagonal-buffer column stands next, its port-0 edge facing the channel it shares with the first pool column,
-  so that the lanes and the blend above reach both.
-- The two output-pool columns lie at the east under the output pins, next to reorder control and the
-  transmitter. The pool uses both ports, so each pool column has a channel on both sides, and the last one
-  lies against the core's east edge.
-- In every column the two macros' port-0 short edges (clk0, csb0, web0, addr0[8:2]) face a 40 um seam, and a 20 um
-  strip under the lower macro takes the port-1 tie cells. Unused port-1 pins are tied by cells in the strip and
-  the back-to-back gaps, on met3 and met4 pins that the column phase keeps clear of the reserved tracks.
-- The lanes and the accumulator take the middle of the band, between the window and reorder control, so that
-  only the covariance bus and the lane results cross them.
+Power grid
+~~~~~~~~~~
 
-The power grid is the same in every variant. Met1 rails follow the rows. Met4 straps 1.6 um wide run north to
-south between reserved tracks, VPWR and VGND alternating every 27.6 um (six reserved-track pitches). Met5 straps
-1.6 um wide cross the band every 27.2 um, alternating likewise, and over each rotated macro a met5 strap lies on
-each of its met4 ring bars, which joins the macro's ring to the met4 straps. The feed points are where the
-chip's straps meet the block, at the ends of every second met5 and met4 strap on the block's edges. The drop is
-judged by sign-off at the workload's power and lies within the 3% that the specification gives each rail. The
-block's share of the chip's budget is its measured drop, which the integration notes state.
-
-Results
-^^^^^^^
-
-Each variant was judged at placement and global route (runs/08_outline_attempts.rst):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 8 22 70
-
-   * - Variant
-     - Outline
-     - Result
-   * - A
-     - 3216 x 2013 um, 6.47 mm2, 54.8%
-     - Global placement needed a density of 1.003 over the 1.80 mm2 left to it, and five rounds of global routing
-       left 19,630 tracks over capacity in the channels and 2,723 in the band.
-   * - B
-     - as A
-     - Stopped at the floorplan. At the best of 460 offsets 15 of 72 port-0 pins and 6 of 35 port-1 pins lie within
-       0.6 um of a reserved met4 track.
-   * - C
-     - 3383 x 2116 um, 7.16 mm2, 41.4%
-     - Channels at 40% of raw tracks, sized from variant A's channel load (1.26 tracks for each counted net, 80% of
-       the adjusted capacity). The global route stage ended 4,559 tracks over on 2,274 edges. Of the 4,602 over
-       after five rounds, 3,314 lay in the upper half of the channel between ring columns 3 and 4, where repair
-       buffers carry read data and write data between the channel's registers and the window.
-
-No variant that fits the specified outline routes, and the channels cannot shrink much below their present
-widths. The built block keeps the outline that the channels set at 30% fill, 3512.1 x 2197.8 um (7.72 mm2) at 34.5%
-starting utilization, and the die area goal and the 55% starting utilization stay open.
+Met1 rails follow the rows. Met4 straps 1.6 um wide run north to south between reserved tracks, VPWR and VGND
+alternating every 27.6 um (six reserved-track pitches). Met5 straps 1.6 um wide cross the band every 27.2 um,
+alternating likewise, from 10 um above the lower tier to 10 um below the upper tier. Over each rotated macro a
+met5 strap lies on each of its met4 ring bars, which joins the macro's ring to the met4 straps. The feed points are
+where the chip's straps meet the block, at the ends of every second met5 strap on the west and east edges and of
+every second met4 strap that reaches the north and south edges (scripts/power_sources.py writes them into the
+sign-off configuration from the final DEF). The drop is judged by sign-off at the workload's power and must lie
+within the 3% that the specification gives each rail. The block's share of the chip's budget is its measured
+drop, which the integration notes state.
 
 Timing budgets
 ~~~~~~~~~~~~~~

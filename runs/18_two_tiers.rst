@@ -1,0 +1,109 @@
+Two tiers around the band, and the SRAM read data clocks
+========================================================
+
+Release 1.1 has seven rotated macro columns of two along the south edge and the logic band above them. Every
+channel then carries both tiers' nets, and the lower tier's nets run the whole height of the upper tier. We moved
+the upper tier under the north edge and the band between the tiers (doc/plan.rst, Floorplan), so that each
+channel carries one tier's nets and no pin lies more than 530 um from the band. The halves of each ring slot face
+each other across a channel, so their select stands in the channel. All layouts below were built from the
+synthesized netlist of release 1.1 (1,072,469 um2 of cells) with the flow of commits 435699d and e2758bd or their
+working copies, 8 threads each, and judged at global route. The figures are from the stage logs.
+
+Outlines
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 12 44
+
+   * - Layout
+     - Die
+     - Start util.
+     - Global route
+   * - U55: two tiers at the specified outline, channels share the width (``OUTLINE_MODE=utilization``,
+       density 0.85)
+     - 3178.1 x 1988.3 um, 6.32 mm2
+     - 54.9%
+     - minimum feasible density 0.957 at placement; 7,396 tracks over on 2,647 edges, 144% at the worst gcell,
+       after 231 rounds; stopped
+   * - F50: channels at 50% of raw tracks
+     - 3250.4 x 2034.6 um, 6.61 mm2
+     - 47.7%
+     - 3,406 tracks over on 1,788 edges, in every channel's first 150 to 250 um from the band
+   * - F40: 40%
+     - 3316.1 x 2075.4 um, 6.88 mm2
+     - 42.6%
+     - 826 tracks over on 691 edges, at the pool's two channel mouths and small spots at the others
+   * - F35: 35%
+     - 3366.3 x 2105.3 um, 7.09 mm2
+     - 39.4%
+     - 321 tracks over on 281 edges, nearly all in the upper tier of the pool's read channel
+   * - R2: 40%, pool read buses counted in full
+     - 3343.7 x 2091.7 um, 6.99 mm2
+     - 40.8%
+     - 484 tracks over on 460 edges, one track or two at most channel mouths
+   * - R1: 35%, pool read buses counted in full
+     - 3393.9 x 2124.3 um, 7.21 mm2
+     - 37.8%
+     - 106 tracks over on 111 edges; 37 at the mouth of the first pool channel's lower tier
+   * - R3: R1 with registers that serve both tiers left to the placer
+     - as R1
+     - 37.8%
+     - 91 tracks over on 103 edges, one track each, in the band where the ring's read buses meet the window;
+       routed in detail with 0 rule and 0 antenna violations
+   * - R4: R3 with routability-driven global placement
+     - as R1
+     - 37.8%
+     - 188 tracks over on 193 edges; stopped
+
+F35 showed that the pool's read channel was short: the count had taken its read buses at one half, as for a ring
+slot's halves, but the pool selects among four macros in the band, so both buses leave the channel. R1 counts them
+in full. R1's remaining overflow was at the mouth of the first pool channel, on 406 nets of repair buffers that
+carried write data into the pool's write registers. Those registers, held beside the lower macro's pins, serve both
+tiers, so the channel took their input from the band and their output back to the upper tier. R3 leaves such
+registers to the placer:
+
+.. code-block:: text
+
+   place: 596 SRAM interface registers held beside their pins of 746 found
+   global route: overflow 91 tracks on 103 gcell edges
+   route: setup WNS 0.120 ns, TNS 0.0 ns at the slow corner
+   route: hold WNS 0.090 ns, TNS 0.0 ns at the fast corner
+   route: 0 router rule violations, 0 antenna violations
+
+The global route stage had stopped above 30 edges over capacity. R3's 103 edges were one track over each and the
+detailed router cleared them, so the stage now accepts up to 150. R4 spread the band's cells by congestion and
+doubled the overflow, and was not kept.
+
+At the specified outline the seven gaps keep 165 um of channel after the column phase and the halos, for 398 nets
+in their busier tiers: 80% of the raw vertical tracks, where 35% is the least that routed here. Placement of U55
+needed 95.7% of the free area that it was given. Together with variants A to C of runs/08, which judged the
+earlier arrangement, the outline at 55% is left open, and release 1.2 takes R3's outline, 7.21 mm2 against the
+7.72 mm2 of release 1.1.
+
+SRAM read data clocks
+---------------------
+
+The clock tree stage now adds clkbuf_2 cells between each macro's port gate and clock pin until its latest read
+data register comes no later than the pin (doc/plan.rst, Port clocks). The first measure took the register's late
+arrival against the pin's early arrival with the 5% derates and no credit for the shared clock path. On R3 it added
+48 buffers and met it (0.095 ns at the slow corner), but the macro pins' late arrivals then came 0.5 ns after the
+latest registers:
+
+.. code-block:: text
+
+   func ss_100C_1v60: mean 4.676 ns, skew 1.029 ns (limit 0.600) ... sram read data registers clocked up to
+   0.095 ns after their macro's clock pin ... SKEW FAIL
+   latest   5.512 ns at u_line_buffer.g_ring[2].g_half[1].u_sram.u_macro/clk0
+
+Both the stage and ``make skew`` now credit the derates' spread on the clock path that the register and the macro
+share, and the stage closes the loop at both corners. On R3's layout that measure reads -0.150 ns, so the 48
+buffers were too many. R5 is R3 from the clock tree stage on with this measure:
+
+.. code-block:: text
+
+   cts: read data round 1, latest register 0.290 ns after its macro's clock pin, 14 buffers added
+   cts: read data round 2, latest register 0.125 ns after its macro's clock pin, 7 buffers added
+   cts: read data round 3, latest register 0.000 ns after its macro's clock pin, 1 buffers added
+   cts: read data round 4, latest register -0.006 ns after its macro's clock pin, 0 buffers added
+   global route: overflow 90 tracks on 95 gcell edges

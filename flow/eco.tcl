@@ -97,6 +97,25 @@ report_check_types -max_slew -max_capacitance -violators > $::env(REPORT_DIR)/el
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
+# CLOCK TRUNKS ON MET3 AND MET4
+# The tree balance adds clock buffers, and in one run the router left a trunk net with met2 wire beyond pin
+# access. Every trunk net is held to met3 and met4 again, and a stray one loses the double spacing and is routed
+# anew, up to three times, as in the route stage.
+set trunk_nets [clock_trunk_nets [ord::get_db_block]]
+hold_routing_layers $trunk_nets met3-met4
+for {set round 0} {$round < 3} {incr round} {
+  set stray [trunk_nets_with_low_wire $trunk_nets 2.0]
+  if {[llength $stray] == 0} break
+  puts "eco: [llength $stray] trunk nets routed again: [lmap net [lrange $stray 0 4] {$net getName}]"
+  global_route -start_incremental
+  foreach net $stray {
+    $net setNonDefaultRule NULL
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  detailed_route_first $stray -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+}
+
 # FILL AND CHECKS
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 global_connect

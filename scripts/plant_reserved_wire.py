@@ -10,11 +10,11 @@ units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
 top = int(die.group(4))
 
-# A 20 um met4 wire on the tenth reserved track (0.46 um + 9 x 4.6 um), just under the north edge, outside
-# every SRAM footprint.
+# A 20 um met4 wire on the tenth reserved track (0.46 um + 9 x 4.6 um), at the middle of the die's height, in the
+# band between the tiers of SRAMs and outside every footprint.
 x = round((0.46 + 9 * 4.6) * units)
-y0 = top - 30 * units
-y1 = top - 10 * units
+y0 = top // 2 - 10 * units
+y1 = top // 2 + 10 * units
 net = f"- planted_reserved_wire\n  + ROUTED met4 ( {x} {y0} ) ( {x} {y1} ) ;\n"
 count = re.search(r"^NETS (\d+) ;", text, re.M)
 if count is None:

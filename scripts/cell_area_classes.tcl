@@ -85,6 +85,7 @@ set classes {
   resized        "synthesized cells resized, added area"
   gate_copy      "clock gate copies (*_bank<N>)"
   clock_drawn    "drawn clock structure (clock_region, branch, trunk)"
+  sram_delay     "SRAM clock pin delay (sram_clock_delay_*)"
   clock_tree     "clock tree buffers (clkbuf_*)"
   setup_buffer   "setup repair buffers and inverters (rebuffer*)"
   setup_remap    "logic rebuilt by setup repair (remap*)"
@@ -221,6 +222,7 @@ proc added_class {inst name master} {
   }
   foreach {pattern class} {
     {^clock_(region|branch|trunk)_\d+$} clock_drawn
+    {^sram_clock_delay_\d+$}            sram_delay
     {^clkbuf_}                          clock_tree
     {^rebuffer\d+$}                     setup_buffer
     {^remap\d+$}                        setup_remap

@@ -160,8 +160,10 @@ $(ROUTE).odb: $(BUILD)/route/inputs
 # ECO ON THE ROUTED DESIGN
 # Two rounds of routed repair with the kit's extraction rules, one in each mode: slew and setup in func mode, then
 # hold in shift mode, where the reset synchronizer's removal checks were short at sign-off.
-# The functional round also balances the routed clock tree to this skew.
-ECO_CLOCK_SKEW ?= 0.3
+# The functional round can also balance the routed clock tree to a skew given here. It is left off: with the macro
+# clock pins delayed for their read data registers, the balance chased those pins and raised the registers' skew
+# from 0.489 ns to 0.697 ns at the slow corner.
+ECO_CLOCK_SKEW ?=
 $(BUILD)/eco_func/inputs: FORCE $(ROUTE).odb
 	$(call record_inputs,$(ROUTE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl flow/eco.tcl $(ROUTE_HOOKS) $(FUNC_SDC),ECO_CLOCK_SKEW=$(ECO_CLOCK_SKEW))
 

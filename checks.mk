@@ -239,7 +239,7 @@ skew: $(SKEW_DEF)
 	  env SKEW_LEFS="$(NETLIST_LEFS)" SKEW_LIBS="$$lib $(SRAM_LIB)" SKEW_DEF=$(SKEW_DEF) \
 	    SKEW_SDC=constraints/$$mode.sdc SKEW_SPEF=$(SKEW_SPEF) SKEW_LIMIT=0.6 PORT_LIMIT=0.25 READ_LIMIT=0.1 PLATFORM_DIR=$(PLATFORM_DIR) \
 	    openroad -exit -no_splash scripts/clock_skew.tcl > $(BUILD)/skew/$$mode.$$corner.log 2>&1 || status=1; \
-	  echo "$$mode $$corner: $$(grep -E '^mean|^port registers|^sram read data|SKEW (PASS|FAIL)' $(BUILD)/skew/$$mode.$$corner.log | tr '\n' ' ')"; \
+	  echo "$$mode $$corner: $$(grep -E '^mean|^macro clock|^port registers|^sram read data|SKEW (PASS|FAIL)' $(BUILD)/skew/$$mode.$$corner.log | tr '\n' ' ')"; \
 	done; done; exit $$status
 
 # The read data check must fail on the same layout with one macro's clock pin moved ahead of its delay buffers.

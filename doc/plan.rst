@@ -368,9 +368,12 @@ Clocking and reset
      - shift
 
 A mux at the clock root (``edi_clock_mux``) selects scan_clk when ``test_mode`` is 1. All registers are
-rising-edge. Skew over all registers and macro clock pins must stay within 0.6 ns, the stream port registers within
-0.25 ns of the mean arrival, and the mean insertion delay at the slow corner within 5.0 ns, so that the chip
-balances against a short tree and the 5% OCV derate acts on as little unshared delay as possible.
+rising-edge. Skew over all registers must stay within 0.6 ns, the stream port registers within 0.25 ns of the mean
+arrival, and the mean insertion delay at the slow corner within 5.0 ns, so that the chip balances against a short
+tree and the 5% OCV derate acts on as little unshared delay as possible. Since release 1.2 the macro clock pins
+stand outside the skew group: they are delayed on purpose, so that no read data register takes ``dout`` after
+its macro's next edge (Port clocks), and their paths are timed at their pins. ``make skew`` reports how far the
+latest macro pin comes after the earliest register.
 
 Clock tree
 ~~~~~~~~~~
@@ -463,8 +466,10 @@ The routed column follows one register of the output pool (a read data register 
 the long stages came out 0.1 to 0.2 ns faster than expected.
 
 The skew over the sinks is then set by the four region trees, each balanced by the builder, and by the two branch
-nets, whose near and far region drivers differ by about 0.1 ns. The functional ECO round balances the routed tree
-again with a bound of 0.3 ns.
+nets, whose near and far region drivers differ by about 0.1 ns. Up to release 1.1 the functional ECO round
+balanced the routed tree again with a bound of 0.3 ns. With the macro clock pins delayed in release 1.2, that
+balance chased the pins and raised the registers' skew from 0.489 ns to 0.697 ns at the slow corner
+(runs/18_two_tiers.rst), so it is left off.
 
 Judged results, slow corner unless named. Each column is the layout of one commit, built by ``make gds`` and read
 by ``make skew`` and by sign-off's checks in partial runs, except the first column, which is the complete run on

@@ -30,7 +30,15 @@ proc arrival {pin} {
 }
 
 # SINKS
-set sinks [concat [all_registers -clock_pins] [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]]
+# Skew is judged over the registers' clock pins. The macro clock pins come later on purpose, so that no read data
+# register takes dout after its macro's next edge (SRAM READ DATA CLOCKS below). Their paths are timed at their
+# pins, and their arrivals are reported against the registers'.
+set sinks {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match sky130_sram_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    lappend sinks $pin
+  }
+}
 set arrivals {}
 set untimed 0
 foreach pin $sinks {
@@ -58,6 +66,19 @@ puts [format "sinks %d, untimed %d" [llength $arrivals] $untimed]
 puts [format "earliest %.3f ns at %s" {*}$earliest]
 puts [format "latest   %.3f ns at %s" {*}$latest]
 puts [format "mean %.3f ns, skew %.3f ns (limit %.3f)" $mean $skew $skew_limit]
+set macro_latest ""
+foreach pin [concat [get_pins -quiet -hierarchical */clk0] [get_pins -quiet -hierarchical */clk1]] {
+  set value [arrival $pin]
+  if {$value ne "" && ($macro_latest eq "" || $value > [lindex $macro_latest 0])} {
+    set macro_latest [list $value [get_full_name $pin]]
+  }
+}
+if {$macro_latest eq ""} {
+  puts "SKEW FAIL: no macro clock pin has an arrival"
+  exit 1
+}
+puts [format "macro clock pins: latest %.3f ns at %s, %.3f ns after the earliest register" \
+  {*}$macro_latest [expr {[lindex $macro_latest 0] - [lindex $earliest 0]}]]
 
 # PORT REGISTERS
 # The registers that the stream ports reach in one cycle, found from the timing paths themselves.

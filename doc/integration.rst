@@ -137,8 +137,11 @@ neither a repeated beat nor a dropped tvalid, so its input budget is the tightes
 The pin-order file ``flow/pin_order.txt`` is a hand-off item. It lists every pin with its edge in order of
 increasing coordinate: on the north edge west to east, ``s_axis_tdata[0]`` to ``[31]``, tuser, tlast, tvalid,
 tready, then the output stream in the same order, and on the west edge the clock, reset, test and scan pins from
-south to north. The neighbour's pins must follow the same order. The input stream's pins sit over the west half of
-the north edge and the output stream's over the east half, so each neighbour belongs on its side.
+south to north. The neighbour's pins must follow the same order. Since release 1.2 the input stream's 36 pins sit
+0.92 um apart from x = 920.69 um to 952.89 um, over the channel between the second and third SRAM columns, and
+the output stream's 36 pins 2.76 um apart from x = 2822.79 um to 2919.39 um, over the output pool's read channel.
+The 37 west pins lie 6.8 um apart from y = 940.10 um to 1184.90 um, at the middle of the band between the two
+tiers of SRAMs. The die is 3393.88 x 2124.32 um.
 ``make check-floorplan``
 (``scripts/check_floorplan.tcl``) holds the placed design to the file, and the routed design keeps the pins that
 placement gave it.

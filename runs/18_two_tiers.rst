@@ -107,3 +107,62 @@ buffers were too many. R5 is R3 from the clock tree stage on with this measure:
    cts: read data round 3, latest register 0.000 ns after its macro's clock pin, 1 buffers added
    cts: read data round 4, latest register -0.006 ns after its macro's clock pin, 0 buffers added
    global route: overflow 90 tracks on 95 gcell edges
+   eco: 0 router rule violations, 0 antenna violations, 0 trunk nets with low wire, 0 unrouted nets
+
+The functional ECO round first stopped on one clock trunk net with met2 wire beyond pin access, left by the
+routed tree balance; the round now holds the trunk nets again and routes a stray one anew (commit 6c6b8b3). R5
+then met the read data bound at both corners, but the skew failed:
+
+.. code-block:: text
+
+   func ss_100C_1v60: mean 4.743 ns, skew 0.846 ns (limit 0.600) ... sram read data registers clocked up to
+   0.052 ns after their macro's clock pin ... SKEW FAIL
+   func ff_n40C_1v95: mean 1.863 ns, skew 0.310 ns ... up to 0.034 ns ... SKEW PASS
+
+The latest sink was a delayed macro clock pin, and the registers alone spread 0.697 ns, against 0.517 ns on the
+route stage's own extraction. The routed tree balance of the functional ECO round (bound 0.3 ns) had chased the
+delayed macro pins. R6 is R5 from the routed design on, without that balance:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Slow corner, func, make skew
+     - R5, tree balance on
+     - R6, tree balance off
+   * - skew over the registers
+     - 0.697 ns
+     - 0.489 ns
+   * - latest macro clock pin after the earliest register
+     - 0.846 ns
+     - 0.663 ns
+   * - stream port registers from the mean (limit 0.25 ns)
+     - 0.177 ns
+     - 0.230 ns
+   * - read data registers after their macro, slow and fast
+     - 0.052 and 0.034 ns
+     - 0.061 and 0.034 ns
+   * - mean insertion delay
+     - 4.743 ns
+     - 4.814 ns
+   * - setup and hold after the ECO rounds
+     - +0.026 and +0.048 ns
+     - +0.157 and +0.078 ns
+
+The macro pins are delayed on purpose and their paths are timed at their pins, so ``make skew`` now judges the
+skew over the registers and reports the latest macro pin against the earliest register (review row R51), and the
+balance is left off (commit 2138f83). The stream port registers are then 0.230 ns from the mean, close to the
+0.25 ns limit.
+
+Not done
+--------
+
+- The 55% outline was laid out in one arrangement only (two tiers); the earlier arrangement's three variants are
+  those of runs/08. No arrangement was found that keeps the channels under 80% of their raw tracks at 55%.
+- The large cell area classes of runs/17 were not reduced: the layouts here start from release 1.1's synthesized
+  netlist, and a placement that priced area higher against slack and repaired only failing paths (laypnr's own
+  settings, tried on the release 1.1 outline) missed setup by 1.08 ns at placement and was not kept. A global
+  placement without timing on R3's outline left the same cell area after the clock tree stage (5,581,168 um2 with
+  the macros, against 5,558,537), since the later repairs add the buffers instead.
+- R3, R5 and R6 were not run through sign-off; the release 1.2 run is recorded in runs/19.
+

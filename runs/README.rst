@@ -280,3 +280,54 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - n/a
      - 16_release_1_1_equiv.rst
+
+   * - cell area by class, release 1.1 layout (read only)
+     - 1271f38 (layout), 8d0e471 (report)
+     - read of the final database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 1,539,121 (cells other than physical)
+     - 17_cell_area_by_class.rst
+   * - two tiers at the specified outline
+     - 435699d (working copy)
+     - global route, stopped
+     - +0.164 (clock tree)
+     - 0
+     - +0.100 (clock tree)
+     - 7,396 tracks on 2,647 edges
+     - n/a
+     - 6,319,159 (die)
+     - 18_two_tiers.rst
+   * - two tiers, channels at 50%, 40% and 35% fill
+     - 435699d (working copies)
+     - global route
+     - -0.016, +0.179, +0.304
+     - 0
+     - +0.088, +0.086, +0.074
+     - 3,406, 484 and 106 tracks
+     - n/a
+     - 6.61, 6.99 and 7.21 mm2 (die)
+     - 18_two_tiers.rst
+   * - two tiers at 35%, registers of both tiers left to the placer
+     - 435699d
+     - route
+     - +0.120
+     - 0
+     - +0.090
+     - 91 tracks on 103 edges (cleared by the router)
+     - 0
+     - 7,209,687 (die)
+     - 18_two_tiers.rst
+   * - read data clock delay with common path credit, without the routed tree balance
+     - e2758bd, 2138f83 (working copies)
+     - GDS, make skew
+     - +0.157 (ECO)
+     - 0
+     - +0.078 (ECO)
+     - 90 tracks on 95 edges (cleared by the router)
+     - 0
+     - 7,209,687 (die)
+     - 18_two_tiers.rst

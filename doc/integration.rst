@@ -162,15 +162,15 @@ take 1.8 V on the same nets. The chip's met5 straps must meet the block's met5 s
 edges, and its met4 straps the met4 strap ends on the north and south edges, at the supply pins of the abstract.
 
 The specification allows 3% static drop per rail across both levels together, since their drops add. Sign-off
-fed the block at every second strap end on all four edges and measured 2.00% on VPWR and 1.95% on VGND with each
-SRAM at 6 mW, at the workload's activity (release run, runs/11_release.rst). That is 36 mV and 35 mV of 1.8 V.
-The chip's grid must therefore hold its own drop at the block's supply pins to 1.00% on VPWR and 1.05% on VGND,
-and feed at least those strap ends. Fed from the west and east edges
-alone, the middle of the lower SRAM row dropped 4.4% (runs/05_signoff.rst). The drop figures rest on the SRAMs'
-typical view and the 6 mW assumption, so they are estimates.
+fed the block at every second strap end on its edges and measured 1.44% (25.9 mV) on VPWR and 1.25% (22.6 mV) on
+VGND with each SRAM at 6 mW, at the workload's activity (release 1.2 run, runs/19_release_1_2.rst), worst in the
+middle of the band between the SRAM tiers. Since release 1.2 the band meets no north or south edge, so most of its
+feed comes through the met5 strap ends on the west and east edges. The chip's grid must therefore hold its own
+drop at the block's supply pins to 1.56% on VPWR and 1.75% on VGND, and feed at least those strap ends. The drop
+figures rest on the SRAMs' typical view and the 6 mW assumption, so they are estimates.
 
-The block takes 252.1 mW on the workload at tt_025C_1v80 (release 1.1 runs, runs/15 and runs/16), of which
-90.0 mW are the SRAMs, 55.4 mW the clock network, 47.7 mW sequential and 58.9 mW combinational cells. Release 1.0
+The block takes 257.3 mW on the workload at tt_025C_1v80 (release 1.2 run, runs/19), of which 90.0 mW are the
+SRAMs, 60.0 mW the clock network, 47.9 mW sequential and 59.5 mW combinational cells. Release 1.0
 took 371.7 mW. The SRAMs' share comes from their typical view, which books the same clock-pin energy at every edge
 whether the chip select is active or not. The port clocks are now gated to their accesses, which removes the idle
 edges from that count, so on silicon the saving is likely smaller than the figure shows and the figure is an
@@ -208,11 +208,14 @@ never uses (port 1 of the line ring and diagonal buffer) has its clock tied low.
 each macro are gated too and load at the rising edge after an access. In scan shift ``scan_en`` opens every gate,
 so the macros see every edge of ``scan_clk`` and their contents are not kept across a scan test.
 
-``scripts/clock_skew.tcl`` (``make skew``) reports the skew over all registers and SRAM clock pins and the spread
-of the stream port registers about the mean, in both modes and at both corners. On the release 1.1 layout the
-mean insertion delay is 4.719 ns at the slow corner and 1.857 ns at the fast one, the skew 0.509 ns and 0.215 ns
-against the specification's 0.6 ns, and the port registers lie within 0.064 ns of the mean (runs/15_release_1_1.rst).
-Release 1.0 had 6.40 ns of insertion delay. The last ECO stage balances the routed tree (runs/10_closure.rst).
+``scripts/clock_skew.tcl`` (``make skew``) reports the skew over the registers, the spread of the stream port
+registers about the mean, how late the latest SRAM clock pin comes, and how far each read data register comes
+after its macro's clock pin, in both modes and at both corners. Each SRAM clock pin is delayed on purpose by a few
+clock buffers, so that no read data register takes ``dout`` after its macro's next edge. On the release 1.2 layout
+the mean insertion delay is 4.678 ns at the slow corner and 1.841 ns at the fast one, the skew 0.524 ns and
+0.206 ns against the specification's 0.6 ns, the port registers lie within 0.096 ns of the mean, and the read data
+registers come at most 0.014 ns after their macros (runs/19_release_1_2.rst). Release 1.0 had 6.40 ns of insertion
+delay.
 
 Reset and test
 --------------
@@ -252,9 +255,8 @@ The stream port paths of the models touch no SRAM.
 Figures that follow the outline
 -------------------------------
 
-These come from the release 1.0 layout (commit bdb2f68), from its release run (runs/11_release.rst) and from the
-views and project checks made in that run, except the power and clock rows, which come from the release 1.1 runs
-on 16889ce and 1271f38 (runs/15_release_1_1.rst, runs/16_release_1_1_equiv.rst), which drew the same layout.
+These come from the release 1.2 layout (commit 2138f83), from its release run (runs/19_release_1_2.rst) and from
+the views and project checks made in that run.
 
 .. list-table::
    :header-rows: 1
@@ -264,35 +266,35 @@ on 16889ce and 1271f38 (runs/15_release_1_1.rst, runs/16_release_1_1_equiv.rst),
      - Value
      - Record
    * - die, core
-     - 3512.1 x 2197.8 um, 3495.5 x 2186.9 um
-     - release
+     - 3393.9 x 2124.3 um, 3377.3 x 2113.4 um
+     - release 1.2
    * - reserved met4 tracks
-     - 764
-     - release
+     - 738
+     - release 1.2
    * - north and west signal pins
-     - 72 north at 9.2 um pitch, 37 west at 6.8 um pitch
-     - release
+     - 36 input stream pins 0.92 um apart, 36 output stream pins 2.76 um apart, 37 west at 6.8 um pitch
+     - release 1.2
    * - supply pins in the abstract
-     - VPWR 168, VGND 166, at the ends of the met5 and met4 straps on the block's edges
-     - release
+     - VPWR 50, VGND 54, at the ends of the met5 and met4 straps on the block's edges
+     - release 1.2
    * - static drop, VPWR and VGND
-     - 2.00% (36 mV) and 1.95% (35 mV) (estimate)
-     - release
+     - 1.44% (25.9 mV) and 1.25% (22.6 mV) (estimate)
+     - release 1.2
    * - power on the workload
-     - 252.1 mW (estimate)
-     - release 1.1
+     - 257.3 mW (estimate)
+     - release 1.2
    * - mean clock arrival at the registers, func, without derates
-     - 4.630 ns slow, 1.695 ns fast, 2.572 ns typical
-     - release 1.1 views
+     - 4.564 ns slow, 1.667 ns fast, 2.533 ns typical
+     - release 1.2 views
    * - mean clock arrival at the registers, shift, without derates
-     - 4.620 ns slow, 1.691 ns fast
-     - release 1.1 views
+     - 4.567 ns slow, 1.667 ns fast
+     - release 1.2 views
    * - mean clock insertion delay, func, slow and fast corner, with 5% derates
-     - 4.719 ns and 1.857 ns
-     - make skew in the release 1.1 run
-   * - skew, slow and fast corner, with 5% derates
-     - 0.509 ns and 0.215 ns
-     - make skew in the release 1.1 run
+     - 4.678 ns and 1.841 ns
+     - make skew in the release 1.2 run
+   * - skew over the registers, slow and fast corner, with 5% derates
+     - 0.524 ns and 0.206 ns
+     - make skew in the release 1.2 run
    * - stream port registers from the mean, slow and fast
-     - 0.064 ns and 0.052 ns
-     - make skew in the release 1.1 run
+     - 0.096 ns and 0.078 ns
+     - make skew in the release 1.2 run

@@ -331,3 +331,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 7,209,687 (die)
      - 18_two_tiers.rst
+   * - release 1.2, make signoff from a clean checkout
+     - 2138f83
+     - sign-off, complete
+     - +0.334
+     - 0
+     - +0.089
+     - 90 tracks on 95 edges (cleared by the router)
+     - 0
+     - 1,556,356 (cells), 7,209,687 (die)
+     - 19_release_1_2.rst

@@ -260,10 +260,12 @@ in the README as weaknesses.
        macro is clocked before the registers that take its ``dout`` at the same edge. The macro's view has no arc
        from that edge to ``dout``, so no timing check covers the race.
      - Major
-     - None in this release. ``make skew`` now reports the offset, 0.601 ns at most at the slow corner with the 5%
-       derates and 0.245 ns at the fast corner in the release 1.1 run (``u_out_reorder.g_macro[1]``, port 1). The kit's model holds ``dout`` for 1 ns, a value it calls arbitrary. Open: the macro's real hold time
-       of ``dout`` is not known here.
-     - ``make skew`` (reported, not judged); plan, Port clocks
+     - Release 1.1 only reported the offset (0.601 ns at the slow corner, 0.245 ns at the fast one, without
+       common path credit). Since release 1.2 the clock tree stage delays each macro clock pin until its read data
+       registers come no later than the pin at both corners, and ``make skew`` fails above 0.10 ns (plan, Port
+       clocks). The release 1.2 run read 0.004 and 0.014 ns. The macro's real hold time of ``dout`` is still not
+       known here, so the bound takes none from it.
+     - ``make skew`` and ``make test-skew-read`` (release 1.2 run, runs/19)
    * - R32
      - After the last access of a burst the gate drops the edge that would have deselected the macro. If the
        macro's word line stays on while its clock is low and its select flop holds "selected", the last row stays
@@ -380,7 +382,7 @@ in the README as weaknesses.
      - Major
      - The corrected outline was laid out to the GDS before release: no router rule or antenna violation, setup
        and hold met at the ECO stage (runs/18_two_tiers.rst).
-     - runs/18_two_tiers.rst; the release 1.2 run
+     - runs/18_two_tiers.rst; the release 1.2 run (runs/19)
    * - R48
      - With both tiers flush with the core's edges, every macro's port-1 short edge faces the edge. The pool's
        used read controls (csb1, addr1) and the other macros' tie-offs have only the 5.4 um die margin.
@@ -388,7 +390,7 @@ in the README as weaknesses.
      - No change in the floorplan. The detailed router reached every pin without a rule violation in the layout
        of runs/18, and sign-off's DRC and LVS judge the GDS. A strip of about 20 um would cost 0.135 mm2 and is
        the fix should either fail.
-     - sign-off's drc, lvs and routing checks in the release 1.2 run
+     - sign-off's drc, lvs and routing checks in the release 1.2 run, all passed (runs/19)
    * - R49
      - The read data bound of 0.10 ns takes no hold from the macro yet lets the register come 0.10 ns late, and the
        flow closed its buffer loop at the slow corner only; at the fast corner 4 buffers would leave the register
@@ -397,7 +399,8 @@ in the README as weaknesses.
      - The clock tree stage now closes the loop at both corners and aims at the register coming no later than
        the macro (0.00 ns). ``make skew`` keeps the 0.10 ns bound of this release's target as its limit, so the
        margin between the aim and the limit absorbs routing.
-     - ``make skew`` at both corners and modes; ``make test-skew-read``
+     - ``make skew`` at both corners and modes (0.004 and 0.014 ns in the release 1.2 run); ``make
+       test-skew-read``
    * - R50
      - The measure without common path credit adds about 0.5 ns of derate spread on the shared trunk. The macro
        pins then came 0.5 ns after the latest registers, so the skew over registers and macro pins read 1.03 ns
@@ -420,7 +423,7 @@ in the README as weaknesses.
      - The pool's port-1 clock pin is the farthest from the root, with a long gated branch at the core's edge.
      - Major
      - No change: sign-off's clock pin slew check and ``make skew`` judge it.
-     - sign-off's clocks check in the release 1.2 run
+     - sign-off's clocks check in the release 1.2 run, passed with 107.5 ps of clock pin slew (runs/19)
    * - R53
      - Outline arithmetic: 37.7% not 37.8% by the stated areas, halos outside the core counted, the band's
        placeable height, and the source of the 1.55 mm2 figure.
@@ -435,7 +438,8 @@ in the README as weaknesses.
      - Minor
      - The feed points are written from the final DEF by scripts/power_sources.py, and sign-off's ir check judges
        the drop at the workload's power against 3% per rail.
-     - sign-off's ir check in the release 1.2 run
+     - sign-off's ir check in the release 1.2 run: 1.44% on VPWR and 1.25% on VGND, worst in the band's middle
+       (runs/19)
    * - R55
      - ``m_axis_tready`` and ``s_axis_tready`` budgets are not stated in the reviewed sections.
      - Minor

@@ -781,7 +781,7 @@ specified outline (A), unrotated rows (B, stopped by pin access against the rese
      - 484 tracks over on 460 edges, at the mouths of most channels
    * - two tiers, channels at 35% fill
      - 7.21 mm2, 37.8%
-     - see runs/18_two_tiers.rst
+     - 91 tracks over on 103 edges, one track each in the band, which the detailed router cleared (release 1.2)
 
 The die area goal (6.5 mm2) and the 55% starting utilization therefore stay open. Release 1.2 takes the smallest
 of these outlines that routes.

@@ -196,7 +196,12 @@ standard cells):
 
 The large classes were not reduced at their causes in this release. Setup repair's buffers come from the repairs
 after placement whether or not placement is timing-driven, and a repair that priced area higher and touched only
-failing paths missed setup by 1.08 ns (runs/18). The clock gate copies follow the banks of 16 that the power goal
+failing paths missed setup by 1.08 ns (runs/18). Traced back through chains of repair buffers to the first other
+driver, 8,054 of the 28,713 sit behind logic gates inside the solver lanes, 5,683 behind logic gates outside the
+lanes, 2,913 behind logic rebuilt by repair, 2,829 behind slew repair buffers and 484 on the scan enable tree; the
+largest groups behind registers are the lanes' phase registers (723), the accumulator's line-start stages (494)
+and the multipliers' result registers (465). Most of the class therefore speeds up arithmetic and its broadcast
+within the lanes, which synthesis estimated at 0.10 ns of margin before layout. The clock gate copies follow the banks of 16 that the power goal
 chose in release 1.1 (doc/plan.rst, Clock tree). The taps fell with the smaller core.
 
 Not run or not closed

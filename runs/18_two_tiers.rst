@@ -154,6 +154,28 @@ skew over the registers and reports the latest macro pin against the earliest re
 balance is left off (commit 2138f83). The stream port registers are then 0.230 ns from the mean, close to the
 0.25 ns limit.
 
+Narrower channels with the register fix
+---------------------------------------
+
+After the release 1.2 run, R3's register rule was tried at two narrower fills from the synthesized netlist on:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Layout
+     - Die, start util.
+     - Global route
+   * - R7: 40%
+     - 6.99 mm2, 40.8%
+     - 500 tracks over on 499 edges; setup +0.040 ns
+   * - R8: 37.5%
+     - 7.08 mm2, 39.5%
+     - 372 tracks over on 317 edges (338 in the band, 25 and 9 in the upper and lower tiers' channels); setup +0.110 ns
+
+Both exceed the 150 single-track edges that the detailed router has been seen to clear, and most of R8's overflow
+lies in the band, which narrows with the outline. They were not routed in detail, and 35% stays.
+
 Not done
 --------
 

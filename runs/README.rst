@@ -341,3 +341,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 1,556,356 (cells), 7,209,687 (die)
      - 19_release_1_2.rst
+   * - two tiers at 40% and 37.5% fill, registers of both tiers left to the placer
+     - b2871d1 (working copies)
+     - global route
+     - +0.040, +0.110
+     - 0
+     - +0.085, +0.082
+     - 500 and 372 tracks
+     - n/a
+     - 6.99 and 7.08 mm2 (die)
+     - 18_two_tiers.rst

@@ -45,6 +45,7 @@ xcheck-netlist: $(SRAM_MODEL) $(NETLIST)
 
 # SRAM WRAPPER WITH GATED PORT CLOCKS
 # Both wrapper variants against the kit's macro clocked at every edge, with its read data registered at every edge.
+# Between accesses the bench also checks each macro's port clocks and, from reset on, its select flops.
 SRAM_UNIT_FILES := rtl/edi_clock_gate.sv tests/unit/sram_wrapper_tb.sv
 SRAM_UNIT_BAD := $(BUILD)/sram_unit_bad
 
@@ -55,17 +56,28 @@ sram-unit: $(SRAM_MODEL)
 	@grep -q '^SRAM UNIT PASS$$' $(BUILD)/sram_unit/run.log || { echo "sram-unit: no pass line"; exit 1; }
 	@grep 'SRAM UNIT' $(BUILD)/sram_unit/run.log
 
-# The bench must fail on a wrapper whose port-0 read data loads at the edge that takes the access instead of the
-# next one. Back-to-back reads alone still pass on it, since every edge then loads anyway.
+# The bench must fail on each broken wrapper below, with a fail line of the kind given.
+# - rdata_early: port-0 read data loads at the edge that takes the access instead of the next one. Back-to-back
+#   reads alone still pass on it, since every edge then loads anyway.
+# - unused_clock_low: the unused port's clock rests low, so a set select flop holds its word line on.
+# - no_reset_edges: the port gates stay shut in reset, so the select flops keep their power-up or last state.
+sram_unit_broken = sed $(2) rtl/edi_sram_512x32.sv > $(SRAM_UNIT_BAD)/$(1).sv; \
+  if cmp -s rtl/edi_sram_512x32.sv $(SRAM_UNIT_BAD)/$(1).sv; then \
+    echo "test-sram-unit: FAIL, the $(1) edit matched nothing in the wrapper"; exit 1; fi; \
+  if $(SIM_COMMAND) $(SIM_LIBS) $(SRAM_UNIT_BAD)/$(1).sv $(SRAM_UNIT_FILES) --top sram_wrapper_tb \
+    > $(SRAM_UNIT_BAD)/$(1).log 2>&1; then echo "test-sram-unit: FAIL, the $(1) wrapper passed"; exit 1; fi; \
+  grep -m3 'SRAM UNIT FAIL: $(3)' $(SRAM_UNIT_BAD)/$(1).log \
+    || { echo "test-sram-unit: FAIL, no $(1) fail line"; exit 1; }; \
+  echo "test-sram-unit: the $(1) wrapper failed"
+
 test-sram-unit: $(SRAM_MODEL)
-	@mkdir -p $(SRAM_UNIT_BAD)
-	sed 's/(port0_taken)/(!csb0)/' rtl/edi_sram_512x32.sv > $(SRAM_UNIT_BAD)/edi_sram_512x32.sv
-	@if cmp -s rtl/edi_sram_512x32.sv $(SRAM_UNIT_BAD)/edi_sram_512x32.sv; then \
-	  echo "test-sram-unit: FAIL, the edit matched nothing in the wrapper"; exit 1; fi
-	@if $(SIM_COMMAND) $(SIM_LIBS) $(SRAM_UNIT_BAD)/edi_sram_512x32.sv $(SRAM_UNIT_FILES) --top sram_wrapper_tb \
-	  > $(SRAM_UNIT_BAD)/run.log 2>&1; then echo "test-sram-unit: FAIL, the broken wrapper passed"; exit 1; fi
-	@grep -m3 'SRAM UNIT FAIL' $(SRAM_UNIT_BAD)/run.log || { echo "test-sram-unit: FAIL, no fail line"; exit 1; }
-	@echo "test-sram-unit: PASS, the broken wrapper failed as it must"
+	@rm -rf $(SRAM_UNIT_BAD) && mkdir -p $(SRAM_UNIT_BAD)
+	@$(call sram_unit_broken,rdata_early,'s/(port0_taken)/(!csb0)/',.* rdata0 at )
+	@$(call sram_unit_broken,unused_clock_low,"s/port1_clk = 1'b1;/port1_clk = 1'b0;/",.* port 1 .*unused port clock 0)
+	@$(call sram_unit_broken,no_reset_edges,'s/!\(csb[01]\) || reset_edge/!\1/',power_up_reset .*select flop x)
+	@! grep '|| reset_edge' $(SRAM_UNIT_BAD)/no_reset_edges.sv \
+	  || { echo "test-sram-unit: FAIL, a port gate of the no_reset_edges wrapper still opens in reset"; exit 1; }
+	@echo "test-sram-unit: PASS, every broken wrapper failed as it must"
 
 # COLUMN RECORD OF THE LINE BUFFER
 # The line buffer alone over three frames with different polyphase and conditioning settings. Every field of the

@@ -64,6 +64,7 @@ module edi_diag_buffer (
   // MACROS
   edi_sram_512x32 #(.PORT1_READS(1'b0)) u_low (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .csb0    (!chip_select[0]),
     .web0    (!write_enable),
@@ -78,6 +79,7 @@ module edi_diag_buffer (
 
   edi_sram_512x32 #(.PORT1_READS(1'b0)) u_high (
     .clk     (clk),
+    .rst_n   (rst_n),
     .scan_en (scan_en),
     .csb0    (!chip_select[1]),
     .web0    (!write_enable),

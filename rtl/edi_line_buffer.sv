@@ -303,6 +303,7 @@ module edi_line_buffer
     for (genvar h = 0; h < 2; h++) begin : g_half
       edi_sram_512x32 #(.PORT1_READS(1'b0)) u_sram (
         .clk     (clk),
+        .rst_n   (rst_n),
         .scan_en (scan_en),
         .csb0    (ring_csb[k][h]),
         .web0    (ring_web[k]),

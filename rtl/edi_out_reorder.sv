@@ -439,6 +439,7 @@ module edi_out_reorder
 
     edi_sram_512x32 #(.PORT0_READS(1'b0)) u_sram (
       .clk     (clk),
+      .rst_n   (rst_n),
       .scan_en (scan_en),
       .csb0    (write_select_n[macro]),
       .web0    (1'b0),

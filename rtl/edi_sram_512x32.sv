@@ -4,6 +4,7 @@ module edi_sram_512x32 #(
   parameter bit PORT1_READS = 1'b1   // port 1 in use
 ) (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        csb0,
   input  logic        web0,
@@ -21,12 +22,23 @@ module edi_sram_512x32 #(
   logic        port0_clk;
   logic        port1_clk;
 
+  // POWER-UP DESELECT
+  // The macro's select flops power up in any state, and a set one under a port clock resting low holds a word line
+  // on. Every edge during reset and the first one after it therefore reach the used ports, with the selects high.
+  logic reset_edge;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) reset_edge <= 1'b1;
+    else        reset_edge <= 1'b0;
+  end
+
   // PORT CLOCKS
   // The macro takes its inputs at a rising edge and acts only when selected, so each port is clocked in the cycles
-  // that select it and in scan shift. An unused port gets no clock.
+  // that select it, in reset and in scan shift. An unused port's clock is tied high, which holds its word line
+  // enable off whatever its select flop holds.
   edi_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (!csb0),
+    .enable      (!csb0 || reset_edge),
     .test_enable (scan_en),
     .gated_clk   (port0_clk)
   );
@@ -34,12 +46,12 @@ module edi_sram_512x32 #(
   if (PORT1_READS) begin : g_port1_clock
     edi_clock_gate u_port1_gate (
       .clk         (clk),
-      .enable      (!csb1),
+      .enable      (!csb1 || reset_edge),
       .test_enable (scan_en),
       .gated_clk   (port1_clk)
     );
   end else begin : g_port1_tied
-    assign port1_clk = 1'b0;
+    assign port1_clk = 1'b1;
   end
 
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (

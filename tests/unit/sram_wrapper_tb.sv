@@ -62,6 +62,7 @@ module sram_wrapper_tb;
 
   edi_sram_512x32 #(.PORT1_READS(1'b1)) dut_dual (
     .clk     (clk),
+    .rst_n   (traffic_rst_n),
     .scan_en (scan_en),
     .csb0    (traffic[DUAL].csb0),
     .web0    (traffic[DUAL].web0),
@@ -76,6 +77,7 @@ module sram_wrapper_tb;
 
   edi_sram_512x32 #(.PORT1_READS(1'b0)) dut_single (
     .clk     (clk),
+    .rst_n   (traffic_rst_n),
     .scan_en (scan_en),
     .csb0    (traffic[SINGLE].csb0),
     .web0    (traffic[SINGLE].web0),
@@ -143,6 +145,10 @@ module sram_wrapper_tb;
   int    case_held = 0;
   int    case_reference = 0;
   int    case_mismatches = 0;
+  int    case_idle = 0;
+  int    case_deselect = 0;
+  int    case_reset_edges = 0;
+  int    case_violations = 0;
   int    reported = 0;
   string failed_cases[$];
   string failed_list;
@@ -156,6 +162,14 @@ module sram_wrapper_tb;
     if (reported < REPORT_LIMIT) begin
       $display("SRAM UNIT FAIL: %s %s rdata%0d at %0.3f ns: %s %h, wrapper %h", case_name, unit_name(unit), port,
                $realtime, against, want, actual);
+      reported++;
+    end
+  endfunction
+
+  function automatic void report_idle(int unit, int port, string problem);
+    case_violations++;
+    if (reported < REPORT_LIMIT) begin
+      $display("SRAM UNIT FAIL: %s %s port %0d at %0.3f ns: %s", case_name, unit_name(unit), port, $realtime, problem);
       reported++;
     end
   endfunction
@@ -215,6 +229,135 @@ module sram_wrapper_tb;
     check_port(DUAL, 1);
     check_port(SINGLE, 0);
   end
+
+  // IDLE PORTS
+  // The macro's select flops are reached inside the wrappers. A set select flop under a port clock resting low holds
+  // the port's word line on, so a used port must be deselected from its first reset edge until its first access,
+  // and an unused port's clock must stay high.
+  wire port_clock [2][2];
+  wire select_flop [2][2];
+
+  assign port_clock[DUAL][0] = dut_dual.u_macro.clk0;
+  assign port_clock[DUAL][1] = dut_dual.u_macro.clk1;
+  assign port_clock[SINGLE][0] = dut_single.u_macro.clk0;
+  assign port_clock[SINGLE][1] = dut_single.u_macro.clk1;
+  assign select_flop[DUAL][0] = dut_dual.u_macro.csb0_reg;
+  assign select_flop[DUAL][1] = dut_dual.u_macro.csb1_reg;
+  assign select_flop[SINGLE][0] = dut_single.u_macro.csb0_reg;
+  assign select_flop[SINGLE][1] = dut_single.u_macro.csb1_reg;
+
+  function automatic bit port_used(int unit, int port);
+    return unit == DUAL || port == 0;
+  endfunction
+
+  logic reset_seen = 1'b0;
+  logic reset_since_edge = 1'b0;
+  logic reset_at_last_edge = 1'b0;
+  logic deselect_due [2][2];
+  logic port_idle [2][2];    // no access, reset or scan shift at the last edge
+  int   clock_edges [2][2];  // rising port clock edges since the last low-phase check
+
+  initial begin
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int port = 0; port < 2; port++) begin
+        deselect_due[unit][port] = 1'b0;
+        port_idle[unit][port] = 1'b0;
+        clock_edges[unit][port] = 0;
+      end
+    end
+  end
+
+  for (genvar unit = 0; unit < 2; unit++) begin : g_idle_monitor
+    for (genvar port = 0; port < 2; port++) begin : g_port
+      always @(posedge port_clock[unit][port]) clock_edges[unit][port]++;
+
+      always @(select_flop[unit][port]) begin
+        if (port_used(unit, port) && reset_seen && $isunknown(select_flop[unit][port]))
+          report_idle(unit, port, $sformatf("select flop went %b", select_flop[unit][port]));
+      end
+    end
+  end
+
+  always @(port_clock[SINGLE][1]) begin
+    if ($realtime > 0 && port_clock[SINGLE][1] !== 1'b1)
+      report_idle(SINGLE, 1, $sformatf("unused port clock went %b", port_clock[SINGLE][1]));
+  end
+
+  always @(negedge traffic_rst_n) reset_since_edge = 1'b1;
+
+  // Called at a rising edge, before the traffic registers move. The edge after a reset still reaches the ports, as
+  // every edge in reset does, and so does the edge that ends a reset pulse between two edges.
+  function automatic void take_edge();
+    logic in_reset;
+    logic access;
+
+    in_reset = !traffic_rst_n || reset_since_edge;
+    reset_since_edge = 1'b0;
+    if (in_reset) begin
+      reset_seen = 1'b1;
+      case_reset_edges++;
+    end
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int port = 0; port < 2; port++) begin
+        access = port ? !traffic[unit].csb1 : !traffic[unit].csb0;
+        if (in_reset) deselect_due[unit][port] = 1'b1;
+        else if (access) deselect_due[unit][port] = 1'b0;
+        port_idle[unit][port] = !(access || in_reset || reset_at_last_edge || scan_en);
+      end
+    end
+    reset_at_last_edge = !traffic_rst_n;
+  endfunction
+
+  // Called once in each half of the clock cycle, between edges.
+  function automatic void check_idle(bit low_phase);
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (!port_used(unit, port)) begin
+          case_idle++;
+          if (port_clock[unit][port] !== 1'b1)
+            report_idle(unit, port, $sformatf("unused port clock %b, tied high expected", port_clock[unit][port]));
+          continue;
+        end
+        if (!reset_seen) continue;
+
+        case_idle++;
+        if (deselect_due[unit][port]) begin
+          case_deselect++;
+          if (select_flop[unit][port] !== 1'b1)
+            report_idle(unit, port, $sformatf("select flop %b, deselected expected from reset to the first access",
+                                              select_flop[unit][port]));
+        end else if ($isunknown(select_flop[unit][port])) begin
+          report_idle(unit, port, $sformatf("select flop %b after a reset", select_flop[unit][port]));
+        end
+
+        if (port_idle[unit][port]) begin
+          case_idle++;
+          if (port_clock[unit][port] !== 1'b0)
+            report_idle(unit, port, $sformatf("clock %b in an idle cycle", port_clock[unit][port]));
+          if (low_phase && clock_edges[unit][port] != 0)
+            report_idle(unit, port, $sformatf("%0d clock edges in an idle cycle", clock_edges[unit][port]));
+        end
+        if (low_phase) clock_edges[unit][port] = 0;
+      end
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    take_edge();
+    #(period_ns / 4.0);
+    check_idle(1'b0);
+    #(period_ns / 2.0);
+    check_idle(1'b1);
+  end
+
+  task automatic expect_unknown_selects();
+    for (int unit = 0; unit < 2; unit++) begin
+      for (int port = 0; port < 2; port++) begin
+        if (port_used(unit, port) && select_flop[unit][port] !== 1'bx)
+          report_idle(unit, port, $sformatf("select flop %b at power-up, unknown expected", select_flop[unit][port]));
+      end
+    end
+  endtask
 
   // TRAFFIC
   function automatic traffic_t write_word(logic [8:0] address, logic [31:0] data, logic [3:0] mask);
@@ -298,20 +441,30 @@ module sram_wrapper_tb;
     case_held = 0;
     case_reference = 0;
     case_mismatches = 0;
+    case_idle = 0;
+    case_deselect = 0;
+    case_reset_edges = 0;
+    case_violations = 0;
   endtask
 
   // Idle cycles let the last access reach rdata before the case is scored.
   task automatic finish_case();
     idle(5);
-    if (case_mismatches > 0) begin
-      $display("SRAM UNIT CASE %s: FAIL, %0d mismatches in %0d edges", case_name, case_mismatches, case_edges);
+    if (case_mismatches > 0 || case_violations > 0) begin
+      $display("SRAM UNIT CASE %s: FAIL, %0d mismatches in %0d edges, %0d violations in %0d idle checks", case_name,
+               case_mismatches, case_edges, case_violations, case_idle);
       failed_cases.push_back(case_name);
     end else if (case_known == 0 || case_held == 0) begin
       $display("SRAM UNIT FAIL: %s checked %0d known words and %0d held ones", case_name, case_known, case_held);
       failed_cases.push_back(case_name);
+    end else if (case_idle == 0 || (case_reset_edges > 0 && case_deselect == 0)) begin
+      $display("SRAM UNIT FAIL: %s made %0d idle checks, %0d of them after its %0d reset edges", case_name,
+               case_idle, case_deselect, case_reset_edges);
+      failed_cases.push_back(case_name);
     end else begin
-      $display("SRAM UNIT CASE %s: PASS, %0d edges, %0d known words (%0d held), %0d against the old wrapper",
-               case_name, case_edges, case_known, case_held, case_reference);
+      $display("SRAM UNIT CASE %s: PASS, %0d edges, %0d known words (%0d held), %0d against the old wrapper, %s",
+               case_name, case_edges, case_known, case_held, case_reference,
+               $sformatf("%0d idle checks (%0d deselect)", case_idle, case_deselect));
     end
   endtask
 
@@ -331,6 +484,22 @@ module sram_wrapper_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     for (int index = 0; index < 8; index++) data[index] = $urandom();
+
+    // Power-up reset
+    // The select flops start unknown and the traffic starts idle, so only the edges in reset can deselect the ports.
+    start_case("power_up_reset");
+    #(period_ns / 8.0);
+    expect_unknown_selects();
+    #(period_ns / 8.0);
+    traffic_rst_n = 1'b0;
+    repeat (3) @(posedge clk);
+    traffic_rst_n <= 1'b1;
+    idle(4);
+    send_both(write_word(9'd40, data[0], 4'hF));
+    send(with_port1(IDLE, 9'd40), read_word(9'd40));
+    idle(3);
+    send(read_word(9'd40), IDLE);
+    finish_case();
     idle(3);
 
     // Read after idle
@@ -363,7 +532,7 @@ module sram_wrapper_tb;
     send(with_port1(IDLE, 9'd22), read_word(9'd22));
     finish_case();
 
-    // Reset in the middle of back-to-back traffic, once in each clock phase
+    // Reset in the middle of back-to-back traffic, once in each clock phase and once between two edges
     start_case("reset_mid_traffic");
     repeat (8) send_busy();
     @(posedge clk);
@@ -382,6 +551,12 @@ module sram_wrapper_tb;
     traffic_rst_n <= 1'b1;
     send_both(write_word(9'd23, data[1], 4'hF));
     send(with_port1(read_word(9'd23), 9'd23), read_word(9'd23));
+    repeat (4) send_busy();
+    @(posedge clk);
+    #(period_ns * 0.6);
+    traffic_rst_n = 1'b0;
+    #(period_ns * 0.2);
+    traffic_rst_n = 1'b1;
     repeat (4) send_busy();
     finish_case();
 

@@ -320,3 +320,31 @@ test-cell-area:
 	  || { echo "test-cell-area: FAIL, the report stopped without naming the cell"; \
 	  tail -3 $(BUILD)/tests/cell_area_renamed.log; exit 1; }
 	@echo "test-cell-area: PASS, the report failed on both inputs, as it must"
+
+# CHANNEL LOAD AT GLOBAL ROUTE
+# Nets across each channel's middle and mouth by kind, against its vertical tracks, from the global route stage's
+# DEF and guides as they stand; it builds no stage. CHANNEL_LOAD_FROM may name another build's stage.
+CHANNEL_LOAD_FROM ?= $(GROUTE)
+CHANNEL_LOAD_REPORT ?= $(BUILD)/groute/reports/channel_load.rpt
+channel_load = python3 scripts/channel_load.py --def $(1).def --guide $(2) --lef $(NETLIST_LEFS) --layers met2 met4 \
+  --report $(3)
+.PHONY: channel-load test-channel-load
+
+channel-load: $(SRAM_LEF)
+	@mkdir -p $(dir $(CHANNEL_LOAD_REPORT))
+	@$(call channel_load,$(CHANNEL_LOAD_FROM),$(CHANNEL_LOAD_FROM).guide,$(CHANNEL_LOAD_REPORT))
+
+# The report must fail on guides whose last record is cut off inside a rectangle, as a full disk leaves them.
+test-channel-load: $(SRAM_LEF)
+	@mkdir -p $(BUILD)/tests
+	awk 'last && /^\)$$/ {exit} {print} /^\($$/ {count++} count == 1000 && /^\($$/ {last = 1}' $(CHANNEL_LOAD_FROM).guide \
+	  | sed '$$ s/ [a-z0-9]*$$//' > $(BUILD)/tests/guide_cut.guide
+	@tail -1 $(BUILD)/tests/guide_cut.guide | grep -Eq '^-?[0-9]+ -?[0-9]+ -?[0-9]+ -?[0-9]+$$' \
+	  || { echo "test-channel-load: FAIL, the guides were not cut inside a rectangle"; exit 1; }
+	@if $(call channel_load,$(CHANNEL_LOAD_FROM),$(BUILD)/tests/guide_cut.guide,$(BUILD)/tests/channel_load_cut.rpt) \
+	  > $(BUILD)/tests/channel_load_cut.log 2>&1; then \
+	  echo "test-channel-load: FAIL, the report passed guides cut short"; exit 1; fi
+	@grep 'CHANNEL LOAD FAIL: .*guide_cut.guide:[0-9]*: unparsed guide' $(BUILD)/tests/channel_load_cut.log \
+	  || { echo "test-channel-load: FAIL, the report stopped without naming the cut record"; \
+	  tail -3 $(BUILD)/tests/channel_load_cut.log; exit 1; }
+	@echo "test-channel-load: PASS, the report failed on guides cut short, as it must"

@@ -351,3 +351,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - n/a
      - 6.99 and 7.08 mm2 (die)
      - 18_two_tiers.rst
+   * - channel load of release 1.2 at global route (read only), and release 1.1 rebuilt to compare its clock tree
+     - 2138f83 (layout), v1.1 (rebuilt), working copy (report)
+     - read of the global route database; release 1.1 through the ECO rounds
+     - +0.088 (release 1.1, ECO)
+     - 0
+     - +0.064 (release 1.1, ECO)
+     - 5 tracks on 6 edges (release 1.1)
+     - 0
+     - 1,539,121 (release 1.1 cells)
+     - 20_channel_load_clock_buffers.rst

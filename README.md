@@ -167,4 +167,5 @@ they must fail. It ends with a line `N passed, M failed`.
 `make signoff` rebuilds every stage from a clean checkout to GDS and the hand-off views (`make views`), runs the
 project's own checks, the abstract's reserved-track check, the comparison of each timing model with routed
 timing, the chip-level read of the views and the read data clock check's bad-input test among them, and then the
-complete sign-off run with `--record`. `make cell-area` breaks a layout's cell area down by class.
+complete sign-off run with `--record`. `make cell-area` breaks a layout's cell area down by class, and
+`make channel-load` counts the nets across each macro channel at global route by kind against its vertical tracks.

@@ -92,8 +92,10 @@ $(BUILD)/route/inputs: FORCE $(GROUTE).odb
 	$(call record_inputs,$(GROUTE).odb $(GROUTE).guide flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/scan_port_nets.tcl $(ROUTE_HOOKS) flow/route.tcl $(FUNC_SDC),)
 
 # SRAM VIEW
-# The flow reads a copy of the SRAM view without its 0.04 ns pin slew limit, which no driver meets; the SDC holds
-# those pins to the design's limit instead.
+# The flow reads a copy of the SRAM view without the 0.04 ns slew limit of its address and mask pins, which no
+# driver meets. Its inputs then keep the design's limit. Held to 0.5 ns, the write data nets, which run from the
+# channel mouth down the channel to both halves of a ring slot, were split into a branch for each macro and took
+# twice the channel's tracks.
 $(SRAM_LIB): $(BUILD)/lib/inputs
 	@mkdir -p $(dir $@)
 	sed '/max_transition *: *0\.04 *;/d' $(SRAM_KIT_LIB) > $@

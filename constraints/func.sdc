@@ -34,10 +34,11 @@ set_timing_derate -cell_delay -late $sram_late [get_lib_cells */$sram_master]
 set_timing_derate -cell_delay -early $sram_early [get_lib_cells */$sram_master]
 
 # SLEW
-# The SRAM view limits address and mask slew to 0.04 ns, which no cell of the kit meets at the macro's pin load.
-# Those pins are held to the design's limit instead, the only pin limit that the timer takes from an SDC. At 0.5 ns,
-# a third of the kit's own output limit, repair buffers only long or heavily loaded nets.
-set_max_transition 0.5 [current_design]
+# Data nets keep the kit's own limit. A design-wide 0.5 ns had placement buffer or upsize about a fifth of the
+# netlist's area (260,000 um2) on paths that met. Clock nets keep 0.5 ns, for which the trunks and banks are sized.
+# The SRAM inputs keep this limit too, in place of the 0.04 ns that their view asks of the address and mask pins.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

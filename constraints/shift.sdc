@@ -28,8 +28,9 @@ set_timing_derate -cell_delay -late $sram_late [get_lib_cells */$sram_master]
 set_timing_derate -cell_delay -early $sram_early [get_lib_cells */$sram_master]
 
 # SLEW
-# The SRAM address and mask pins are held to this design limit in place of the view's 0.04 ns, as in func.sdc.
-set_max_transition 0.5 [current_design]
+# As in func.sdc: data nets at the kit's limit, clock nets at 0.5 ns.
+set_max_transition 1.5 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -42,7 +42,7 @@ reason = "test mode bypasses the synchronizer so that the reset pin controls the
 
 [[timing.macro_pin]]
 name = ["*u_macro/addr0*", "*u_macro/addr1*", "*u_macro/wmask0*"]
-reason = "the SRAM view limits address and mask slew to 0.04 ns, which no kit cell meets at these pins; they are held to the SDC's 0.5 ns"
+reason = "the SRAM view limits address and mask slew to 0.04 ns, which no kit cell meets at these pins; they are held to the SDC's 1.5 ns, the design's data limit"
 
 [power]
 workload = "test=workload"

@@ -46,7 +46,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 # The outline comes from the channels at their fill (channels), or from the specified utilization with the channels
 # sharing the width that the macro columns leave (utilization).
 OUTLINE_MODE ?= channels
-CHANNEL_FILL ?= 0.80
+CHANNEL_FILL ?= 0.35
 PLACE_DENSITY ?= 0.60
 LAYOUT_SETTINGS = OUTLINE_MODE=$(OUTLINE_MODE) CHANNEL_FILL=$(CHANNEL_FILL) PLACE_DENSITY=$(PLACE_DENSITY)
 

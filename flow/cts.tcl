@@ -85,9 +85,10 @@ dict for {corner arrivals} [::clock_arrival::sinks clk_core] {
 }
 
 # SRAM READ DATA CLOCKS
-# The macro drives dout after the falling edge and a read data register at the channel's mouth takes dout at the
-# next rising edge, which may clock the macro again. The macro's view has no arc from that edge to dout, so the
-# register's edge must not come later than the macro's, which the tree does not ensure. Each macro clock pin gets clock buffers between its port gate and
+# The macro drives dout after the falling edge and a read data register beside it takes dout at the next rising
+# edge, which may clock the macro again. The macro's view has no arc from that edge to dout, so the register's
+# edge must not come later than the macro's. The tree clocked the registers, which stand along the channel, after
+# their macro, whose port gate stands at the band. Each macro clock pin gets clock buffers between its port gate and
 # the pin, one round at a time, until its latest read data register comes no later than the pin at both corners,
 # as make skew measures it: the register late against the pin early, less the derates' spread on the clock path
 # that both share. The buffers scale with the corner as the tree above the registers does.

@@ -91,9 +91,10 @@ foreach mterm [$master getMTerms] {
 }
 
 # CHANNELS
-# A channel holds no cell, and its width comes from the macro nets that leave it for the band, in the tier that has
-# more. A net on several of the channel's pins (address, write data) counts once, and every read data net counts in
-# full, since the select between a ring slot's halves stands at the mouth. The stream ports over a channel add
+# A channel's width comes from the nets that leave it for the band, in the tier that has more. A net on several of
+# the channel's pins (address, write data) counts once. A read data net counts one half where both halves of a
+# ring slot face the channel, since their select pairs them before they leave. The output pool selects among four
+# macros in the band, so both of its read buses leave the channel. The stream ports over a channel add
 # their nets to its upper tier. Vertical tracks are met2 (0.46 um) and four in five met4 tracks (0.92 um), 3.04
 # per um, and a channel is sized to fill CHANNEL_FILL of them. The halo on both sides comes on top.
 set halo 5.0
@@ -112,9 +113,14 @@ proc net_is_idle {net} {
   }
   return 0
 }
+proc read_group {inst} {
+  return [regsub -all {g_half\\?\[\d+\\?\]} [$inst getName] {}]
+}
 # Sides are {inst edge} pairs facing one channel in one tier.
 proc channel_nets {sides} {
   upvar edge_of edge_of
+  set insts [lmap side $sides {lindex $side 0}]
+  set paired [expr {[llength $insts] == 2 && [read_group [lindex $insts 0]] eq [read_group [lindex $insts 1]]}]
   set counts {}
   foreach side $sides {
     lassign $side inst edge
@@ -127,7 +133,11 @@ proc channel_nets {sides} {
       }
     }
   }
-  return [expr {double([dict size $counts])}]
+  set total 0.0
+  dict for {net uses} $counts {
+    set total [expr {$total + ($uses > 1 || !$paired ? 1.0 : 0.5)}]
+  }
+  return $total
 }
 
 # PINS BY EDGE
@@ -349,6 +359,22 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
   set x [expr {$x + $rotated_width + [lindex $gaps $i]}]
 }
 
+# Soft blockages keep global placement out of the channels altogether. At half density the placer filled the
+# channels with window, column and accumulator logic, whose wires between channels then crowded their mouths.
+# Only the SRAM interface registers, which placement holds beside their pins, stand there during global placement;
+# placement removes these blockages afterwards, so that repair may buffer along the channels.
+set x $core_x
+for {set i 0} {$i < [llength $columns]} {incr i} {
+  set x [expr {$x + $rotated_width}]
+  set gap [lindex $gaps $i]
+  if {$gap > 2 * $halo + 1} {
+    set x1 [expr {min($core_x1, $x + $gap - $halo)}]
+    create_blockage -region [list [expr {$x + $halo}] $core_y $x1 $lower_top] -soft
+    create_blockage -region [list [expr {$x + $halo}] $upper_y $x1 $core_y1] -soft
+  }
+  set x [expr {$x + $gap}]
+}
+
 # CHANNEL MOUTHS
 # The channels' nets turn east and west in the first rows of the band, where global routing overflowed by a track
 # or two on up to 38 edges. A strip over each mouth, 40 um wider than the channel on both sides and 100 um deep, is
@@ -371,17 +397,6 @@ for {set i 0} {$i < [llength $columns]} {incr i} {
 # the end of its row, next to a macro's keep-out or the core's edge; with the fill cell there, its padding site lies
 # inside the row and holds fill, as the padding rule asks.
 cut_rows -halo_width_x $halo -halo_width_y $halo -row_min_width 14
-
-# Rows beside the tiers lie only in the channels. Removed, they leave no site for a cell, tap or rail there.
-set channel_rows 0
-foreach row [$block getRows] {
-  set box [$row getBBox]
-  if {[$box yMax] <= [units $lower_top] || [$box yMin] >= [units $upper_y]} {
-    odb::dbRow_destroy $row
-    incr channel_rows
-  }
-}
-puts "floorplan: $channel_rows row pieces removed from the channels"
 tapcell -distance 14 -tapcell_master sky130_fd_sc_hd__tapvpwrvgnd_1 -endcap_master sky130_fd_sc_hd__fill_1 \
   -halo_width_x $halo -halo_width_y $halo
 

@@ -41,8 +41,8 @@ global_route -congestion_report_file $congestion_report -guide_file $::env(OUTPU
   -verbose
 
 # REPAIR ON GLOBAL ROUTES
-# The routes lengthen some nets over the placement's estimate, chiefly the clock gate enables that run across the
-# band to the channel mouths. Setup is repaired at the slow corner and hold at the fast one, and the changed nets are
+# The routes lengthen some nets over the placement's estimate, chiefly the clock gate enables that run from the
+# band down to the channels. Setup is repaired at the slow corner and hold at the fast one, and the changed nets are
 # routed again.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.02
@@ -70,8 +70,8 @@ write_def $::env(OUTPUT_DEF)
 # OVERFLOW
 # The router completes even where its routes exceed the capacity, so the stage reads the congestion report, which
 # lists every gcell edge over capacity, and fails once the results above are written for a closer look. Edges a
-# track or two over are accepted up to a count: with channels that hold no cell, 193 and 263 such edges, in the
-# band's middle and at the ring channels' mouths, were all cleared by the detailed router.
+# track or two over are accepted up to a count: with the band between the tiers about 100 stay in the band where
+# the ring's read buses meet the window, one track each, and the detailed router cleared them.
 set overflow_edges 0
 set overflow_tracks 0
 if {[file exists $congestion_report]} {
@@ -85,7 +85,7 @@ if {[file exists $congestion_report]} {
   close $handle
 }
 puts "global route: overflow $overflow_tracks tracks on $overflow_edges gcell edges"
-set overflow_limit [expr {[info exists ::env(GROUTE_OVERFLOW_LIMIT)] ? $::env(GROUTE_OVERFLOW_LIMIT) : 300}]
+set overflow_limit [expr {[info exists ::env(GROUTE_OVERFLOW_LIMIT)] ? $::env(GROUTE_OVERFLOW_LIMIT) : 150}]
 if {$overflow_edges > $overflow_limit} {
   error "global route: routes exceed the capacity on $overflow_edges gcell edges"
 }

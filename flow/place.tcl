@@ -9,13 +9,13 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 source [file join [file dirname [info script]] padding.tcl]
 
 # SRAM INTERFACE REGISTERS
-# A register that drives an SRAM input, or takes its read data, stands at the mouth of its macro's channel, in the
-# first rows of the band, level with its pin across the channel. Where it serves several pins (the macros of a group
-# share address and write data), it stands by the one nearest the band. Held there through global placement, these
-# keep the half-cycle read data path short and straight down the channel.
+# A register that drives an SRAM input, or takes its read data, stands just outside the macro's keep-out beside
+# its pin. Where it serves several pins (the macros of a group share address and write data), it stands beside the
+# one nearest the band: at the middle of the pins, a column's write data registers all met at one channel's mouth
+# and overflowed it. Held there through global placement, these are the only cells in the channels, so that the
+# read data path of half a cycle stays short and the channels carry only their own macros' traffic.
 set block [ord::get_db_block]
 set pin_clearance 6.0
-set mouth_offset [expr {8.0 * [$block getDbUnitsPerMicron]}]
 
 # The band lies between the tiers: above the macros in the south half of the core and below those in the north.
 set core_box [$block getCoreArea]
@@ -93,11 +93,10 @@ foreach macro [$block getInsts] {
       set x [expr {[$macro_box xMin] - $clearance}]
     } elseif {[$pin xMax] >= [$macro_box xMax]} {
       set x [expr {[$macro_box xMax] + $clearance}]
-    }
-    if {[$macro_box yMin] < $core_middle} {
-      set y [expr {[$macro_box yMax] + $mouth_offset}]
+    } elseif {[$pin yMin] <= [$macro_box yMin]} {
+      set y [expr {[$macro_box yMin] - $clearance}]
     } else {
-      set y [expr {[$macro_box yMin] - $mouth_offset}]
+      set y [expr {[$macro_box yMax] + $clearance}]
     }
     if {[$iterm isInputSignal]} {
       set registers [registers_behind $net 0]
@@ -129,11 +128,12 @@ dict for {name points} $targets {
   $inst setPlacementStatus FIRM
   lappend held $inst
 }
-puts "place: [llength $held] SRAM interface registers held at the channel mouths of [dict size $targets] found"
+puts "place: [llength $held] SRAM interface registers held beside their pins of [dict size $targets] found"
 
 # COLUMN-HALF SELECT
-# The read data registers of the two macros that face each other across a channel meet in one gate, which is held
-# beside the register nearer the band, on its band side.
+# The read data registers of the two macros that face each other across a channel meet in one gate, which the
+# channel widths assume stands in the channel. Left to the placer it went to the band, so both halves ran along
+# the channel, which then overflowed. Each such gate is held beside the register nearer the band, on its band side.
 set read_registers {}
 foreach inst $held {
   foreach iterm [$inst getITerms] {
@@ -174,40 +174,6 @@ dict for {gate registers} $select_gates {
 }
 puts "place: $held_selects read select gates held beside the read register nearer the band"
 
-# SRAM TIE-OFFS
-# Synthesis ties every constant input to one of two tie nets, and layout repair then gave the tied SRAM inputs (an
-# unused port's address, the write masks) buffers or tie cells of their own. With no row in the channels, each such
-# net ran down the channel on a track of its own: 22 of the 118 nets at a ring channel's mouth. Every macro gets one
-# tie cell for each level, on one net, and repairs leave both alone.
-set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
-set sram_ties 0
-foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
-  set tied [dict create LO {} HI {}]
-  foreach iterm [$macro getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal] && [[$pin getInst] getMaster] eq $tie_master} {
-        dict lappend tied [[$pin getMTerm] getName] $iterm
-      }
-    }
-  }
-  dict for {level iterms} $tied {
-    if {$iterms eq ""} continue
-    set tie [odb::dbInst_create $block $tie_master sram_tie_$sram_ties]
-    set net [odb::dbNet_create $block sram_tie_$sram_ties]
-    [$tie findITerm $level] connect $net
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    $tie setDoNotTouch 1
-    $net setDoNotTouch 1
-    incr sram_ties
-  }
-}
-puts "place: $sram_ties tie cells of their own for the SRAMs' tied inputs"
-
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1
@@ -233,7 +199,6 @@ estimate_parasitics -placement
 repair_design
 repair_tie_fanout sky130_fd_sc_hd__conb_1/LO
 repair_tie_fanout sky130_fd_sc_hd__conb_1/HI
-
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup

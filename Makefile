@@ -43,11 +43,11 @@ KIT_RC_MAX := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.c
 PYTHON_EXE ?= /opt/eda/bin/python
 
 # OUTLINE AND PLACEMENT
-# The outline comes from the channels at their fill (channels), or from the specified utilization with the channels
-# sharing the width that the macro columns leave (utilization).
-OUTLINE_MODE ?= channels
+# The outline comes from the specified utilization, with the channels sharing the width that the macro columns
+# leave (utilization), or from the channels at their fill (channels).
+OUTLINE_MODE ?= utilization
 CHANNEL_FILL ?= 0.35
-PLACE_DENSITY ?= 0.60
+PLACE_DENSITY ?= 0.85
 LAYOUT_SETTINGS = OUTLINE_MODE=$(OUTLINE_MODE) CHANNEL_FILL=$(CHANNEL_FILL) PLACE_DENSITY=$(PLACE_DENSITY)
 
 FLOW_ENV = $(LAYOUT_SETTINGS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \

@@ -174,6 +174,40 @@ dict for {gate registers} $select_gates {
 }
 puts "place: $held_selects read select gates held beside the read register nearer the band"
 
+# SRAM TIE-OFFS
+# Synthesis ties every constant input to one of two tie nets, and layout repair then gave the tied SRAM inputs (an
+# unused port's address, the write masks) buffers or tie cells of their own, each on a net that could run along the
+# channel to its pin: 22 of the 118 nets at a ring channel's mouth were such ties in one layout. Every macro gets
+# one tie cell for each level, on one net, and repairs leave both alone.
+set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set sram_ties 0
+foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
+  set tied [dict create LO {} HI {}]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal] && [[$pin getInst] getMaster] eq $tie_master} {
+        dict lappend tied [[$pin getMTerm] getName] $iterm
+      }
+    }
+  }
+  dict for {level iterms} $tied {
+    if {$iterms eq ""} continue
+    set tie [odb::dbInst_create $block $tie_master sram_tie_$sram_ties]
+    set net [odb::dbNet_create $block sram_tie_$sram_ties]
+    [$tie findITerm $level] connect $net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $tie setDoNotTouch 1
+    $net setDoNotTouch 1
+    incr sram_ties
+  }
+}
+puts "place: $sram_ties tie cells of their own for the SRAMs' tied inputs"
+
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]
 global_placement -timing_driven -density $density -pad_left 1 -pad_right 1

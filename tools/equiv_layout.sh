@@ -5,6 +5,9 @@ set -euo pipefail
 # Proves the final netlist equal to the placement stage's, register by register (strict mode, registers paired).
 # The clock tree stage copies clock gates, and the copies are taken to power up in the state of their original
 # (cloned_gates: allow); after the first low phase of the clock every copy holds its original's enable anyway.
+# Setup repair may rebuild the logic in front of a gate so that its copies take their enable from a second driver
+# of the same function. The checker then pairs no copy at all, so each gate is read as the enable of its registers
+# (clock_gates: as_enables).
 # Only exit status 0 is a proof.
 placed=$(realpath "$1")
 final=$(realpath "$2")
@@ -28,6 +31,7 @@ liberty_files: ['$slow_lib', '$sram_lib']
 mode: strict
 registers: paired
 cloned_gates: allow
+clock_gates: as_enables
 clock: ['clk_core']
 constants: {test_mode: 0, scan_en: 0}
 control_rule: off

@@ -172,8 +172,9 @@ test-scan-sim: $(SRAM_MODEL) $(SCAN_NETLIST)
 # Without a layout, the RTL is proved equal to the synthesized netlist. With one, the RTL is proved equal to the
 # placement stage's netlist, and that netlist to the final one, register by register. The clock tree stage copies
 # clock gates; against the RTL, no relation was found between the registers behind the copies and the RTL's, since
-# the copies of one gate could power up in different states. The second proof takes them to power up alike. It must
-# fail on a final netlist in which a gate copy takes another gate's enable.
+# the copies of one gate could power up in different states. The second proof takes them to power up alike and
+# reads every gate as the enable of its registers. It must fail on a final netlist in which a gate copy takes
+# another gate's enable.
 equiv: $(EQUIV_NETLIST) $(if $(EQUIV_LAYOUT),$(FINAL_NETLIST))
 	env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) $(EQUIV_COMMAND) $(EQUIV_NETLIST) $(BUILD)/synth/stages $(BUILD)/equiv $(RTL_FILES)
 	$(if $(EQUIV_LAYOUT),env SLOW_LIB=$(SLOW_LIB) SRAM_LIB=$(SRAM_LIB) $(EQUIV_LAYOUT_COMMAND) $(PLACED_NETLIST) $(FINAL_NETLIST) \

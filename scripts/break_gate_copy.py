@@ -24,7 +24,10 @@ def main():
     if not copies:
         sys.exit(f"{args.netlist}: no clock gate copy found")
     match, name, enable = copies[0]
-    others = [gate for gate in gates if gate[2] != enable and not re.search(r"_bank\d+$", gate[1])]
+    # The copy's own gate may reach the same enable through another buffer, so it is never the one taken.
+    original = re.sub(r"_bank\d+$", "", name)
+    others = [gate for gate in gates
+              if gate[2] != enable and gate[1] != original and not re.search(r"_bank\d+$", gate[1])]
     if not others:
         sys.exit(f"{args.netlist}: no gate with another enable found")
     other_name, other_enable = others[0][1], others[0][2]

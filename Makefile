@@ -80,7 +80,7 @@ $(BUILD)/pdn/inputs: FORCE $(FLOORPLAN).odb
 	$(call record_inputs,$(FLOORPLAN).odb flow/setup.tcl flow/pdn.tcl,)
 
 $(BUILD)/place/inputs: FORCE $(PDN).odb
-	$(call record_inputs,$(PDN).odb flow/setup.tcl flow/padding.tcl flow/place.tcl $(FUNC_SDC) $(SCAN_STITCH),$(SCAN_STITCH) $(LAYOUT_SETTINGS))
+	$(call record_inputs,$(PDN).odb flow/setup.tcl flow/padding.tcl flow/place.tcl flow/spares.tcl $(FUNC_SDC) $(SCAN_STITCH),$(SCAN_STITCH) $(LAYOUT_SETTINGS))
 
 $(BUILD)/cts/inputs: FORCE $(PLACE).odb
 	$(call record_inputs,$(PLACE).odb flow/setup.tcl flow/padding.tcl flow/clock_trunks.tcl flow/clock_structure.tcl flow/cts.tcl $(FUNC_SDC),)

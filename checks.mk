@@ -292,7 +292,8 @@ test-rate: $(SRAM_MODEL)
 
 # CELL AREA BY CLASS
 # The final layout's cell area by class against the synthesized netlist, and the count of each class at every
-# layout stage. It reads the databases as they stand and builds none.
+# layout stage. It reads the databases as they stand and builds none, and fails where the databases differ in
+# their spare cells or one holds a spare cell unplaced.
 CELL_AREA_STAGES := place=$(PLACE).odb cts=$(CTS).odb groute=$(GROUTE).odb route=$(ROUTE).odb \
   eco_func=$(ECO_FUNC).odb eco_shift=$(ECO_SHIFT).odb final=$(FINAL).odb
 CELL_AREA_ENV = TOP=$(TOP) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) LAYOUT_DB=$(FINAL).odb

@@ -66,6 +66,7 @@ foreach bterm [$block getBTerms] {
 # Repair left tie cells whose constant reaches register inputs in both lanes through trees of inverters. Sign-off
 # times such a tree as a signal and read up to 0.566 ns of slew at its far loads (limit 0.5 ns), where this tool
 # holds it constant and saw none. Each load of a tree gets a tie cell of its own beside it, and the tree goes.
+# A tie cell held with dont_touch (a spare cluster's) is left with the inverters and buffers that it feeds.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 proc constant_tree {net value} {
   set leaves {}
@@ -93,7 +94,7 @@ set retied 0
 set removed 0
 set ties {}
 foreach inst [$block getInsts] {
-  if {[$inst getMaster] eq $tie_master} {
+  if {[$inst getMaster] eq $tie_master && ![$inst isDoNotTouch]} {
     lappend ties $inst
   }
 }

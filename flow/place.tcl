@@ -228,6 +228,9 @@ if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH) ne ""} {
   source $::env(SCAN_STITCH)
 }
 
+# The spare cells come after the chains, which would otherwise take in their scan flops.
+source [file join [file dirname [info script]] spares.tcl]
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -94,6 +94,7 @@ set classes {
   hold_sram      "hold buffers, SRAM interfaces"
   hold_function  "hold buffers, functional paths"
   port_buffer    "port buffers (port_buffer*, scan_out_buffer_*)"
+  spare          "spare cells and their tie cells (spare_*)"
   tie            "tie cells added by repair (conb)"
   antenna_buffer "antenna repair cells (antbuf*, antload*)"
   diode          "antenna diodes"
@@ -259,6 +260,7 @@ proc classify_layout {path} {
   set holds [dict create]
   set unclassified {}
   set macros 0
+  set unplaced_spares {}
   set cell_area 0.0
   set present [dict create]
 
@@ -322,7 +324,12 @@ proc classify_layout {path} {
       continue
     }
 
-    set class [physical_class $name $master]
+    # Spare clusters have tie cells of their own, which count with them.
+    if {[string match spare_* $name]} {
+      set class spare
+    } else {
+      set class [physical_class $name $master]
+    }
     if {$class eq ""} {
       set class [added_class $inst $name $master]
     }
@@ -333,6 +340,9 @@ proc classify_layout {path} {
     if {$class eq ""} {
       lappend unclassified "$name ($master_name)"
       continue
+    }
+    if {$class eq "spare" && ![$inst isPlaced]} {
+      lappend unplaced_spares $name
     }
     dict incr counts $class
     dict set areas $class [expr {[dict get $areas $class] + $area}]
@@ -354,7 +364,7 @@ proc classify_layout {path} {
   ord::clear
   return [dict create count $counts area $areas hold $holds unclassified $unclassified macros $macros \
     cell_area $cell_area removed $removed removed_area $removed_area padded $padded_cells \
-    padding_area [expr {2 * $padded_cells * $site_area}] site $site_size]
+    padding_area [expr {2 * $padded_cells * $site_area}] site $site_size unplaced_spares $unplaced_spares]
 }
 
 proc share {area} {
@@ -471,6 +481,23 @@ foreach {name result} [concat [list layout $layout] $stage_results] {
   set unclassified [dict get $result unclassified]
   if {[llength $unclassified] > 0} {
     puts "CELL AREA FAIL: $name has [llength $unclassified] cells in no class, such as [lrange $unclassified 0 4]"
+    incr failures
+  }
+}
+
+# No step may remove or unplace a spare cell, so every database holds the same placed spares.
+set spare_counts [lsort -unique [lmap {name result} [concat [list layout $layout] $stage_results] {
+  dict get $result count spare
+}]]
+if {[llength $spare_counts] > 1} {
+  puts "CELL AREA FAIL: the spare cells differ between databases: [join [lmap {name result} \
+    [concat [list layout $layout] $stage_results] {format "%s %d" $name [dict get $result count spare]}] {, }]"
+  incr failures
+}
+foreach {name result} [concat [list layout $layout] $stage_results] {
+  set unplaced [dict get $result unplaced_spares]
+  if {[llength $unplaced] > 0} {
+    puts "CELL AREA FAIL: $name has [llength $unplaced] spare cells unplaced, such as [lrange $unplaced 0 4]"
     incr failures
   }
 }

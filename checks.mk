@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: rate test-rate skew test-skew-read signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit line-record-unit \
   test-mutant-94 bench-four-state test-port-check scan-sim test-scan-sim equiv test-equiv-layout test-compliance \
-  check-abstract test-abstract-check check
+  check-abstract test-abstract-check check sram-idle test-sram-idle
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
 $(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -108,6 +108,31 @@ test-mutant-94: $(SRAM_MODEL)
 	@grep -m3 'LINE RECORD ERROR.*col_poly_c0' $(LINE_RECORD_MUTANT)/run.log \
 	  || { echo "test-mutant-94: FAIL, no error names col_poly_c0"; exit 1; }
 	@echo "test-mutant-94: PASS, mutant 94 failed as it must"
+
+# SRAM PORT IDLE STATES AT TRANSISTOR LEVEL
+# Transient runs of the macro's own port control, read in place from the kit's netlist at the typical corner. An
+# unused port 1 with its clock tied high and its select flop set must keep every word line off. A word written on
+# port 0 must survive the longest idle stretch with the port's clock low, selected or deselected at its last edge,
+# and read back. That stretch is the gap between frames at LANES = 4, 20 ms less the 18.64 ms of a 960x540 frame. The
+# idle levels settle within its first half, so a longer gap ends alike.
+SRAM_SPICE := $(SRAM_DIR)/spice/sky130_sram_2kbyte_1rw1r_32x512_8.spice
+SPICE_MODELS := $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice
+SRAM_IDLE_STRETCH := 1.36e-3
+SRAM_IDLE = $(PYTHON_EXE) scripts/sram_idle_spice.py --netlist $(SRAM_SPICE) --models $(SPICE_MODELS) \
+  --idle $(SRAM_IDLE_STRETCH) --threads 4
+
+sram-idle:
+	@mkdir -p $(BUILD)/sram_idle
+	@$(SRAM_IDLE) $(BUILD)/sram_idle tie_high idle_selected idle_deselected
+
+# Port 1 as tied before, clock low with the select flop set, must fail the word line check.
+test-sram-idle:
+	@mkdir -p $(BUILD)/sram_idle
+	@if $(SRAM_IDLE) $(BUILD)/sram_idle tie_low > $(BUILD)/sram_idle/tie_low.txt; then \
+	  cat $(BUILD)/sram_idle/tie_low.txt; echo "test-sram-idle: FAIL, the clock tied low passed"; exit 1; fi
+	@grep '^FAIL tie_low: idle word line ON' $(BUILD)/sram_idle/tie_low.txt \
+	  || { cat $(BUILD)/sram_idle/tie_low.txt; echo "test-sram-idle: FAIL, the run failed for another reason"; exit 1; }
+	@echo "test-sram-idle: PASS, the word line stays on with the clock tied low, as it must"
 
 # TOP-LEVEL BENCH IN FOUR STATES
 # Sign-off runs the bench in a two-state simulator. These are the same runs, from design.json, in the four-state

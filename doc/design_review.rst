@@ -267,20 +267,26 @@ in the README as weaknesses.
        known here, so the bound takes none from it.
      - ``make skew`` and ``make test-skew-read`` (release 1.2 run, runs/19)
    * - R32
-     - After the last access of a burst the gate drops the edge that would have deselected the macro. If the
-       macro's word line stays on while its clock is low and its select flop holds "selected", the last row stays
-       open for the idle stretch, up to 0.8 ms between frames.
+     - After the last access of a burst the gate drops the edge that would have deselected the macro. The port
+       clock rests low with cs set, so wl_en = clk_bar AND cs keeps the last row open with the precharge off for
+       the whole gap, 1.36 ms between frames at LANES = 4.
      - Major
-     - None. The Liberty and Verilog views do not model it, and no transistor-level run of the macro was made.
-       Open. A gate that passes one edge after each burst would close it if it is real.
-     - not covered
+     - None needed. The transistor-level run holds the written word through 1.36 ms with the word line at 1.800 V:
+       the cell keeps 1.800 / 0.000 V and the bit lines 1.365 / 0.000 V, the write driver is released within the
+       cycle, and the next read returns the word. A 20 ms stretch ends at the same values. Typical models at 27 and
+       100 C, no wiring parasitics (plan, Port idle states).
+     - ``make sram-idle`` (idle_selected, idle_deselected); the SRAM unit bench asserts that the port clock rests
+       low in every idle cycle
    * - R33
-     - Port 1 of the line ring and diagonal buffer has its clock tied low, so its select flop keeps its power-up
-       state. If that is "selected", a random row's port-1 word line could stay on.
+     - Port 1 of the line ring and diagonal buffer had its clock tied low and csb1 high. A select flop that powers
+       up set keeps a port-1 word line on: the run with the old tie shows wl_en and word line 77 at 1.800 V for
+       1.36 ms.
      - Major
-     - None. Tying ``clk1`` high would not change the flop's state either. Same open question as R32, about the
-       macro's internals.
-     - not covered
+     - ``clk1`` of every unused port 1 is tied high (commit dd07205). clk_bar is then 0, and the run with the flop
+       set shows wl_en and the word line at 0.000 V. Every used port also sees the edges of reset with its select
+       high, so it is deselected from reset on.
+     - ``make sram-idle`` (tie_high); ``make test-sram-idle`` sees the old tie fail; the SRAM unit bench asserts
+       the tie and the deselect from reset (``make test-sram-unit`` sees both fail when undone)
    * - R34
      - The text did not say which clock ``port0_taken`` and ``port1_taken`` use. On a gated clock they could miss
        the access that they must remember.

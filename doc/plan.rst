@@ -259,8 +259,8 @@ Port clocks
 
 Each port of a macro is clocked only in the cycles that select it. The wrapper puts a clock gate
 (``edi_clock_gate``) in front of each used port, enabled by the inverted chip select, with ``scan_en`` as its test
-enable. Port 1 of the line ring and of the diagonal buffer is never used, so its clock, chip select and address
-are tied off. The chip selects of all three groups come straight from registers on the ungated clock, so each is
+enable, and also while reset is asserted and at the first edge after it. Port 1 of the line ring and of the
+diagonal buffer is never used, so its chip select and address are tied off and its clock is tied high. The chip selects of all three groups come straight from registers on the ungated clock, so each is
 stable from shortly after one rising edge to the next. The gate's latch is open while the clock is low and takes
 the select in the second half of the cycle, so it passes exactly the rising edge at which the macro samples a low
 select. An edge that would have found the select high is the one that is dropped, and the macro does nothing at
@@ -275,11 +275,11 @@ such an edge.
      - Edge passed to the macro
      - Edge at which read data is taken
    * - Line ring
-     - port 0 gated, port 1 tied low
+     - port 0 gated, port 1 tied high
      - the end of slot phase 1 for a read of the column's half, the end of phase 2 for the write of the new pixel
      - the end of slot phase 2, so the window reads it in phase 3
    * - Diagonal buffer
-     - port 0 gated, port 1 tied low
+     - port 0 gated, port 1 tied high
      - the end of the cycle after a lookup (read) or a store (write)
      - the end of the following cycle
    * - Output pool
@@ -331,14 +331,16 @@ In scan shift ``scan_en`` opens every gate, so the macros and read data register
 accesses the shifted values make, and their contents are not kept across a scan test. The chains do not pass
 through the macros, so shifting is not affected. In capture the read data registers take the macros' output, which
 is unknown to a pattern generator. The root mux selects ``scan_clk`` on ``test_mode``, which is static in each
-mode, never on ``scan_en``. A reset clears the select registers to high asynchronously, so a port is not clocked
-again after the first rising edge of the reset. An access whose edge came before the reset still completes,
-because the macro latched its inputs at that edge.
+mode, never on ``scan_en``. A reset clears the select registers to high asynchronously, and the used ports then
+see every edge of the reset and the first after it, with their selects high (Port idle states). An access whose
+edge came before the reset still completes, because the macro latched its inputs at that edge.
 
 The unit bench ``tests/unit/sram_wrapper_tb.sv`` (``make sram-unit``) compares both wrapper variants with the
-macro clocked at every edge, for a read in the first cycle after an idle stretch, a write followed at once by a
-read of the same word, a reset in the middle of traffic in either half of the cycle, scan shift with the selects
-high, and random traffic.
+macro clocked at every edge, for a power-up with unknown select flops followed by a reset, a read in the first
+cycle after an idle stretch, a write followed at once by a read of the same word, a reset in the middle of traffic
+in either half of the cycle, scan shift with the selects high, and random traffic. It also asserts that an unused
+port's clock is high at all times, that a used port's select flop is deselected from reset to its first access and
+known after any reset, and that a used port's clock rests low in every idle cycle outside scan shift.
 
 In the output pool both ports of a macro are gated, each by its own gate, so a port-0 write and a port-1 read of
 one word in the same cycle would give old or new data by which gate's edge comes first. The reader takes a row's
@@ -346,6 +348,73 @@ words only once they are written, so the case should not arise. The output reord
 (``a_write_read_apart``, one for each macro) on the terms from which the selects and addresses are registered.
 The assertion runs in every top-level bench run, in sign-off's two-state runs and in ``make bench-four-state``,
 and ``make test-port-check`` sees it fail on an RTL whose reader takes the writer's page and offset.
+
+Port idle states
+~~~~~~~~~~~~~~~~
+
+The macro's netlist gives each port's control in control_logic_rw and control_logic_r. A select flop on the
+buffered port clock gives cs, the word line enable is clk_bar AND cs, and the precharge runs only while the clock
+is high, until the replica bit line has recovered. On port 0 the write enable (we AND rbl_bl_delay_bar AND
+gated_clk_bar) is released within the cycle, once the replica bit line falls. A port whose clock rests low with cs
+set therefore keeps its last row open, with the precharge off. With the clock high no word line can be on, whatever
+cs holds.
+
+- An unused port (port 1 of the line ring and diagonal buffer) has its clock tied high, since a select flop that
+  powered up set would otherwise hold a random row open for as long as the chip is powered.
+- A used port idles with its clock low after each access, with cs as the access left it. The last row stays open
+  until the next access, up to the gap between frames. We keep this state rather than end each burst with a
+  deselect edge, which the macro's view charges like an access, because the runs below show that no stored word
+  and no next read change.
+- A used port sees every edge of reset and the first edge after it with its select high, so every used port is
+  deselected from reset on, whatever its select flop held at power-up.
+
+``make sram-idle`` runs these states at transistor level from the kit's netlist and device models at the typical
+corner and 27 C. The idle stretch is 1.36 ms, the gap between 960x540 frames at 50 Hz at LANES = 4. The column
+model has two data bits, each with its four columns at full height (128 cells and two dummy rows on every bit line
+pair, so the bit lines carry the macro's own leakage), the full replica column, and the kit's word line driver,
+precharge, column mux, sense amplifier and write driver. The other rows hold the complement of the open row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 22 20 18
+
+   * - Case
+     - cs
+     - wl_en
+     - Bit lines at the end
+     - Stored q / q_bar
+     - Read after the idle
+   * - clock tied low, cs set (old tie)
+     - 1.800 V
+     - 1.800 V
+     - (row 77 open)
+     - control logic only
+     - control logic only
+   * - clock tied high, cs set
+     - 1.800 V
+     - 0.000 V
+     - (no row open)
+     - control logic only
+     - control logic only
+   * - idle after a write, selected
+     - 1.800 V
+     - 1.800 V
+     - 1.365 / 0.000 V
+     - 1.800 / 0.000 V
+     - the written word
+   * - idle after a write, deselected
+     - 0.000 V
+     - 0.000 V
+     - 1.361 / 0.660 V
+     - 1.800 / 0.000 V
+     - the written word
+
+With the word line open, the cell holds its low bit line at 0 V and its high one at 1.365 V against the leakage of
+the other 127 cells, and a 20 ms stretch ends at the same values. The same cases pass at 100 C with the typical
+models. ``make test-sram-idle`` sees the word line check fail on the old tie, and the runs were also seen to fail
+on a bit line forced to ground (the cell flips) and on a wrong expected word. The kit's netlist has no wiring
+parasitics, and only the typical models were run. The SRAM unit bench asserts the idle states of every port at the
+macro's pins and select flops (``make sram-unit``).
 
 Clocking and reset
 ------------------
@@ -653,6 +722,9 @@ edge at the middle of the band.
   then the accumulator, the lanes side by side, and reorder control with the transmitter.
 - SRAM interface registers sit in the channels next to their pins. A register that serves macros in both tiers
   (the pool's and the diagonal buffer's write data) is left to the placer, which puts it in the band.
+- Each macro's tied inputs (the unused port's address and clock, the write masks) share one tie cell for each
+  level, which repairs leave alone. Synthesis ties every constant to one of two nets, and layout repair had given
+  each tied pin a tie cell or buffer of its own and a net along the channel.
 - Each rotated macro gets met5 straps centred on its met4 ring bars, which run east to west once rotated.
 
 With the band between the tiers, no macro pin lies more than 530 um from the band, and each channel carries only
@@ -666,8 +738,9 @@ A channel's width comes from the nets that leave it for the band, in the tier th
 pins of the channel (address, write data) counts once. A read data net counts one half where both halves of a
 ring slot face the channel, since their select pairs them. The pool selects among four macros in the band, so
 both of its read buses count in full. Stream pins over a channel add their nets to its upper tier. Tied and open
-pins take no track out of the channel. A channel is sized to fill 35% of its raw vertical tracks (met2 at 0.46 um
-and four of every five met4 tracks at 0.92 um, 3.04 a um), 0.94 um a net, with a 5 um halo on both sides.
+pins take no track out of the channel. Raw vertical tracks are met2 at 0.46 um and four of every five met4 tracks
+at 0.92 um, 3.04 a um, and a 5 um halo lies on both sides. At the specified outline the channels share the width
+that the columns leave in proportion to these counts, which fills them to 87% of their raw tracks.
 
 .. list-table::
    :header-rows: 1
@@ -680,111 +753,103 @@ and four of every five met4 tracks at 0.92 um, 3.04 a um), 0.94 um a net, with a
    * - ring slots 0 and 1, both halves
      - 62
      - 62
-     - 71.1 um
+     - 38.9 um
    * - ring columns 2 and 3, idle port-1 edges, input stream
      - 0
      - 36
-     - 48.1 um
+     - 29.7 um
    * - ring slots 2 and 3, both halves
      - 62
      - 62
-     - 71.1 um
+     - 38.9 um
    * - ring column 4 (idle) and diagonal buffer port 0
      - 62
      - 62
-     - 71.1 um
+     - 38.9 um
    * - diagonal buffer (idle) and first pool column port 0
      - 36
      - 36
-     - 48.1 um
+     - 29.7 um
    * - pool read ports, output stream
      - 68
      - 104
-     - 107.9 um
+     - 52.7 um
    * - second pool column port 0 and east edge
      - 36
      - 36
-     - 44.2 um
+     - 10.8 um to the core's edge
 
-The fill of 35% comes from global routes of this arrangement at four fills (runs/18_two_tiers.rst). At 50% every
-channel mouth overflowed, at 40% the mouths of the pool's channels, and at 35% only the pool's read channel, whose
-read buses had been counted at one half as if they were paired. Every column also starts where both its edges stay
-at least 1.16 um from a reserved met4 track, so the columns and gaps take 3377.1 um.
+Release 1.2 sized its channels at 35% of their tracks, because narrower channels had ended global route with more
+edges over capacity than the stage then accepted, and none of them was routed in detail. The channel load report
+(``make channel-load``) of release 1.2 read 54 to 60% at the ring channels' mouths, half of those nets driven by
+repair buffers, and 17% at mid-height. Once the slew limit no longer drove repair (Timing budgets), the same
+arrangement was routed in detail at 45, 50, 60, 65, 70 and 80% and at the specified outline (runs/21). Every one
+completed with no rule or antenna violation, although global route had left 530 to 2,821 edges over capacity, so
+the global router's capacities under-read the channels. Every column also starts where both its edges stay at
+least 1.16 um from a reserved met4 track.
+
+A channel that holds no cell was tried too. It routed at 80%, but with the read data registers at the channel's
+mouth up to 690 um from their pins, 426 read data pins drove about 0.1 pF against the 27.6 fF that the macro's
+view allows. The read data registers must stand within about 150 um of wire of their pins.
 
 Outline
 ~~~~~~~
 
 Utilization is standard-cell area over the core area left after the macros and their 10 um halos, as the
-specification counts it. The core is the columns' width at aspect 1.6.
+specification counts it. The core is 1.6 times as wide as it is tall.
 
 .. list-table::
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Quantity
      - release 1.1, band above
      - release 1.2, band between
+     - release 1.3, at 55%
    * - Cell area after synthesis
      - 1.072 mm2
      - 1.072 mm2
+     - 1.058 mm2
    * - Macros with 10 um halos
      - 4.297 mm2
      - 4.297 mm2
-   * - Columns and gaps
-     - 3495.3 um
-     - 3377.1 um
+     - 4.297 mm2
    * - Core
      - 3495.5 x 2186.9 um
      - 3377.3 x 2113.4 um
+     - 3155.1 x 1972.0 um
    * - Die
      - 3512.1 x 2197.8 um, 7.72 mm2
      - 3393.9 x 2124.3 um, 7.21 mm2
+     - 3171.7 x 1982.9 um, 6.29 mm2
    * - Band
      - 760 um tall, above both tiers
-     - 747 um tall, between the tiers
+     - 747 um tall
+     - 606 um tall
    * - Starting utilization
      - 32.0%
      - 37.8%
+     - 55.0%
 
-The two tiers take 2 x 683.1 = 1366.2 um of the core's height, flush with its edges, and the band the rest.
+The two tiers take 2 x 683.1 = 1366.2 um of the core's height, flush with its edges, and the band the rest. At 55%
+the free core is 1.058 / 0.55 = 1.924 mm2, and with the macros and their halos the core is 6.221 mm2. Global
+placement then needs 85% of the band's free area, with the padding sites, and the detailed router completes it.
 
-Outline at 55% starting utilization
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Spare cells
+~~~~~~~~~~~
 
-At 55% the free core is 1.072 / 0.55 = 1.950 mm2, and with the macros and their halos the core is 6.247 mm2, 3161.6
-x 1977.4 um at aspect 1.6 (die 6.32 mm2). Seven columns take 2915.8 um, which leaves 246 um for the seven gaps.
-Less the column phase (about 16 um) and the halos (65 um), 165 um of channel remain for 398 nets in the gaps'
-busier tiers. At 0.33 um a net those need 131 um, so the channels would run at 80% of their raw vertical tracks,
-more than twice the 35% that routes, before any repair buffer, clock branch or scan chain. The band, 611 um tall
-at this outline, is 1.93 mm2 and would hold about 1.55 mm2 of cells after the clock tree and 0.10 mm2 of padding
-sites, 85%. Either limit alone stops the outline.
+The layout holds 1,104 spare cells, 1.0% of the synthesized cells, so that a fix after release can be made in metal
+alone. They stand in 92 clusters on a grid of 23 columns and 4 rows over the band, clear of the band's middle row
+(the clock trunk), the channels and the channel mouths. Every cluster holds two inv_2, two nand2_2, two nor2_2, an
+and2_2, an or2_2, a mux2_2, a buf_2, an sdfrtp_1, an sdfxtp_1 and a tie cell of its own, 11,396 um2 in all. The
+gates are drive 2 because a spare may have to reach logic a cluster pitch away (about 170 um). The flops' inputs
+are tied low, so the one with a reset is held in reset, and the gates' inputs are tied high. Gates and tie cells
+carry dont_touch and the flops do not, because the tree builder stops on a held flop.
 
-We laid the two-tier arrangement out at the specified outline and at three wider channel fills, and judged each at
-global route (runs/18_two_tiers.rst). The runs/08 variants judged the earlier arrangement: seven columns at the
-specified outline (A), unrotated rows (B, stopped by pin access against the reserved tracks) and wider channels (C).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 26 44
-
-   * - Outline
-     - Die, starting utilization
-     - Global route
-   * - two tiers, specified outline (channels share the width)
-     - 6.32 mm2, 54.9%
-     - 7,396 tracks over on 2,647 edges after 231 rounds, 144% at the worst gcell; stopped
-   * - two tiers, channels at 50% fill
-     - 6.61 mm2, 47.7%
-     - 3,406 tracks over on 1,788 edges, at every channel mouth
-   * - two tiers, channels at 40% fill
-     - 6.99 mm2, 40.8%
-     - 484 tracks over on 460 edges, at the mouths of most channels
-   * - two tiers, channels at 35% fill
-     - 7.21 mm2, 37.8%
-     - 91 tracks over on 103 edges, one track each in the band, which the detailed router cleared (release 1.2)
-
-The die area goal (6.5 mm2) and the 55% starting utilization therefore stay open. Release 1.2 takes the smallest
-of these outlines that routes.
+The spare flops are scan flops on no chain, with their scan enable and scan data tied low. A flop taken into use is
+connected to a clock leaf net and its unit's reset copy, and can be spliced into the nearest chain in metal, so the
+design stays full scan. The chains keep their 23,369 flops, and the scan chain check counts the spare flops apart.
+The equivalence proofs keep the spares in both netlists, since they drive nothing and the spare flops pair by name.
 
 Power grid
 ~~~~~~~~~~
@@ -805,6 +870,12 @@ Timing budgets
 The period is 8.928 ns at ss_100C_1v60 with 5% OCV and 0.27 ns setup uncertainty. A full adder or a mux4 takes
 about 1.2 ns at that corner, so a stage holds about five such levels. Multipliers of 16 bits or more take two stages
 and a final adder stage, and the reciprocal is a table and one Newton step over several stages.
+
+Data nets keep the kit's own slew limit of 1.5 ns, and clock nets 0.5 ns, for which the trunks and banks are
+sized. Up to release 1.2 the constraints held every net to 0.5 ns, a third of the kit's limit, so that the SRAM
+address pins had a limit in place of their view's 0.04 ns. At the slow corner a small cell with a few loads already
+passes 0.5 ns, and timing-driven placement buffered and upsized 260,000 um2, 17.8% of the cells, mostly on paths
+that met. With the kit's limit it adds 42,000 um2 (runs/21), and the SRAM inputs keep the design's limit too.
 
 ``m_axis_tready`` is the one stream port with logic behind it. The sink's 3.6 ns, about 1.2 ns of buffering to the
 load enables of the output register and skid stage, and the 0.27 ns uncertainty take 5.07 ns of 8.928 ns. That

@@ -37,7 +37,10 @@ set_timing_derate -cell_delay -early $sram_early [get_lib_cells */$sram_master]
 # Data nets keep the kit's own limit. A design-wide 0.5 ns had placement buffer or upsize about a fifth of the
 # netlist's area (260,000 um2) on paths that met. Clock nets keep 0.5 ns, for which the trunks and banks are sized.
 # The SRAM inputs keep this limit too, in place of the 0.04 ns that their view asks of the address and mask pins.
-set_max_transition 1.5 [current_design]
+# The flow repairs data nets to 1.3 ns: sign-off's extraction read up to 1.64 ns on nets that the flow's own had
+# within 1.5 ns at the specified outline.
+set data_slew [dict get {slow 1.5 typical 1.5 fast 1.5 flow 1.3} $corner_role]
+set_max_transition $data_slew [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 # PORT BUDGETS

@@ -29,7 +29,8 @@ set_timing_derate -cell_delay -early $sram_early [get_lib_cells */$sram_master]
 
 # SLEW
 # As in func.sdc: data nets at the kit's limit, clock nets at 0.5 ns.
-set_max_transition 1.5 [current_design]
+set data_slew [dict get {slow 1.5 typical 1.5 fast 1.5 flow 1.3} $corner_role]
+set_max_transition $data_slew [current_design]
 set_max_transition -clock_path 0.5 [all_clocks]
 
 # PORT BUDGETS

@@ -84,6 +84,57 @@ dict for {corner arrivals} [::clock_arrival::sinks clk_core] {
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $worst_port]
 }
 
+# STREAM PORT REGISTERS
+# The port budgets count from the mean clock arrival, and the stream port registers must stay within 0.25 ns of
+# it. The region trees clocked the transmitter's registers on the north edge up to 0.13 ns after the mean here,
+# and routing took them to 0.28 ns. Port registers more than 0.05 ns after the mean at the slow corner leave their
+# clock buffer for the net above it, behind a chain of small clock buffers, one added at a time until they come
+# within 0.05 ns before the mean. Registers behind a clock gate stay where they are.
+proc slow_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+  regexp {\(clk_core \^\) r ([-\d.]+):([-\d.]+)} $text -> early late
+  return [expr {($early + $late) / 2}]
+}
+set slow_arrivals [dict get [::clock_arrival::sinks clk_core] slow]
+set slow_values [dict values $slow_arrivals]
+set slow_mean [expr {[tcl::mathop::+ {*}$slow_values] / [llength $slow_values]}]
+set late_groups {}
+dict for {pin time} $slow_arrivals {
+  if {![dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] || $time - $slow_mean <= 0.05} {
+    continue
+  }
+  set leaf [get_nets -of_objects $pin]
+  set driver [get_pins -of_objects $leaf -filter "direction == output"]
+  if {[llength $driver] != 1 || ![string match sky130_fd_sc_hd__clkbuf_* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    continue
+  }
+  dict lappend late_groups [get_full_name $driver] [get_full_name $pin]
+}
+set port_delay_cells 0
+dict for {driver pins} $late_groups {
+  set above [sta::sta_to_db_net [get_nets -of_objects [get_pins [file dirname $driver]/A]]]
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    $iterm disconnect
+    $iterm connect $above
+  }
+  for {set step 0} {$step < 8} {incr step} {
+    insert_buffer -load_pins [get_pins $pins] -buffer_cell sky130_fd_sc_hd__clkbuf_1 -buffer_name port_clock_delay \
+      -net_name port_clock_delay
+    incr port_delay_cells
+    estimate_parasitics -placement
+    set latest [tcl::mathfunc::max {*}[lmap pin $pins {slow_arrival [get_pins $pin]}]]
+    if {$latest >= $slow_mean - 0.05} break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+set port_offsets [lmap pin [dict keys $slow_arrivals] {
+  expr {[dict exists $port_registers [get_full_name [get_cells -of_objects $pin]]] ? [slow_arrival $pin] - $slow_mean : [continue]}
+}]
+puts [format "cts: %d leaf nets of late port registers moved up, %d clock buffers in front of them, port registers now %.3f to %.3f ns from the mean" \
+  [dict size $late_groups] $port_delay_cells [tcl::mathfunc::min {*}$port_offsets] [tcl::mathfunc::max {*}$port_offsets]]
+
 # SRAM READ DATA CLOCKS
 # The macro drives dout after the falling edge and a read data register beside it takes dout at the next rising
 # edge, which may clock the macro again. The macro's view has no arc from that edge to dout, so the register's
@@ -156,6 +207,9 @@ proc read_offset {wrapper port macro_pin corner} {
   }
   return $worst
 }
+# Routing moved the read data registers up to 0.124 ns later against their macro's pin than this estimate, so
+# the pin is delayed until they come at least 0.05 ns before it.
+set read_margin 0.05
 for {set round 1} {$round <= 6} {incr round} {
   set added 0
   set worst ""
@@ -175,7 +229,7 @@ for {set round 1} {$round <= 6} {incr round} {
       if {$worst eq "" || $offset > $worst} {
         set worst $offset
       }
-      if {$offset <= 0.0} continue
+      if {$offset <= -$read_margin} continue
       set iterm [[$block findInst [get_full_name $macro]] findITerm clk$port]
       set net [$iterm getNet]
       set name "sram_clock_delay_[llength $sram_delay_buffers]"

@@ -45,7 +45,7 @@ foreach port {scan_en test_mode} {
 }
 estimate_with_rules $extraction_rules
 estimate_parasitics -placement
-repair_design -slew_margin 20
+repair_design -slew_margin 20 -cap_margin 10
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 detailed_placement
@@ -82,7 +82,7 @@ for {set round 1} {$round <= 2 && [lindex $free_slew_counts end] > 0} {incr roun
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
   estimate_parasitics -placement
-  repair_design -slew_margin 20
+  repair_design -slew_margin 20 -cap_margin 10
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
   detailed_placement

@@ -178,8 +178,10 @@ puts "place: $held_selects read select gates held beside the read register neare
 # Synthesis ties every constant input to one of two tie nets, and layout repair then gave the tied SRAM inputs (an
 # unused port's address, the write masks) buffers or tie cells of their own, each on a net that could run along the
 # channel to its pin: 22 of the 118 nets at a ring channel's mouth were such ties in one layout. Every macro gets
-# one tie cell for each level, on one net, and repairs leave both alone.
+# one tie cell for each level, on one net, and repairs leave both alone. Such a net runs along the macro's edge, and
+# antenna repair passes it by, so it carries a diode of its own: two of them broke the met4 ratio without.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set sram_ties 0
 foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}] {
   set tied [dict create LO {} HI {}]
@@ -195,13 +197,16 @@ foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 
   dict for {level iterms} $tied {
     if {$iterms eq ""} continue
     set tie [odb::dbInst_create $block $tie_master sram_tie_$sram_ties]
-    set net [odb::dbNet_create $block sram_tie_$sram_ties]
+    set net [odb::dbNet_create $block sram_tied_$sram_ties]
     [$tie findITerm $level] connect $net
     foreach iterm $iterms {
       $iterm disconnect
       $iterm connect $net
     }
+    set diode [odb::dbInst_create $block $diode_master sram_tie_diode_$sram_ties]
+    [$diode findITerm DIODE] connect $net
     $tie setDoNotTouch 1
+    $diode setDoNotTouch 1
     $net setDoNotTouch 1
     incr sram_ties
   }

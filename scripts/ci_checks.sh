@@ -28,6 +28,8 @@ step synthesis make synth
 step xcheck-rtl make xcheck
 step sram-unit make sram-unit
 step sram-unit-fails make test-sram-unit
+step sram-idle make sram-idle
+step sram-idle-fails make test-sram-idle
 step line-record-unit make line-record-unit
 step mutant-94-fails make test-mutant-94
 step bench-four-state make bench-four-state
@@ -48,6 +50,8 @@ step scan-shift-fails make test-scan-sim
 step routed-timing make routed-timing
 step compliance make compliance
 step compliance-fails make test-compliance
+step channel-load make channel-load
+step channel-load-fails make test-channel-load
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -318,8 +318,10 @@ after the macro at the slow corner (0.25 ns at the fast one): they stand along t
 band, below gate copies at the end of the region trees, while the macro's port gate stands at the band.
 
 The clock tree stage closes the gap by delay on the macro's side. After the tree is built, each macro clock pin
-gets a clkbuf_2 between its port gate and the pin, round by round, until its latest read data register comes no
-later than the pin at the slow corner by the same measure. A clkbuf_2 adds about 0.15 ns there. Since the
+gets a clkbuf_2 between its port gate and the pin, round by round, until its latest read data register comes at
+least 0.05 ns before the pin at both corners by the same measure, on placement estimates. Routing moved the
+registers up to 0.124 ns later against their pin than that estimate (runs/21), which the margin and the 0.10 ns
+bound of ``make skew`` cover together. A clkbuf_2 adds about 0.15 ns at the slow corner. Since the
 buffers are cells of the clock tree's own kind, they scale between the corners as the tree above the registers
 does, and the fast corner follows. The delay moves the macro's edge later, which costs the read path (2.6 ns of
 setup slack in release 1.1) and the hold of the macro's inputs (0.11 ns at the fast corner in release 1.1), so the
@@ -443,6 +445,13 @@ tree and the 5% OCV derate acts on as little unshared delay as possible. Since r
 stand outside the skew group: they are delayed on purpose, so that no read data register takes ``dout`` after
 its macro's next edge (Port clocks), and their paths are timed at their pins. ``make skew`` reports how far the
 latest macro pin comes after the earliest register.
+
+The tree builder balances the stream port registers with the rest, and at the specified outline it clocked the
+transmitter's registers on the north edge up to 0.13 ns after the mean, which routing took to 0.28 ns. After the
+tree is built, port registers more than 0.05 ns after the mean at the slow corner leave their clock buffer for the
+net above it, behind a chain of clkbuf_1 cells, one added at a time until they come within 0.05 ns before the
+mean. Registers behind a clock gate keep their place. The clock tree stage's log gives the port registers' spread
+after this step.
 
 Clock tree
 ~~~~~~~~~~

@@ -361,3 +361,43 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 1,539,121 (release 1.1 cells)
      - 20_channel_load_clock_buffers.rst
+   * - release 1.2 arrangement, kit slew limit (X4), release 1.2 outline
+     - 2a75975 (working copy)
+     - GDS; sign-off slack, electrical, clocks, power, ir
+     - +0.357 (sign-off)
+     - 0
+     - +0.043 (sign-off)
+     - 59 tracks on 60 edges
+     - 0
+     - 1,376,274 (cells after layout)
+     - 21_outline_at_55.rst
+   * - channels without cells at 80% (M80)
+     - d19b661 (working copy)
+     - ECO round
+     - -0.388 (ECO)
+     - -3.2 (ECO)
+     - n/a
+     - 283 tracks on 263 edges
+     - 0 (426 read data pins over their load limit)
+     - 6,497,367 (die)
+     - 21_outline_at_55.rst
+   * - cells in the channels, fills 45 to 80% and the specified outline (A45 to A80, AU55)
+     - 1cec31f (working copies)
+     - ECO round, detailed route
+     - +0.030 to +0.129 (ECO)
+     - 0
+     - +0.086 to +0.092 (ECO)
+     - 530 to 2,821 edges over
+     - 0
+     - 6,289,100 (die at 55%)
+     - 21_outline_at_55.rst
+   * - specified outline with spares and closure fixes (I3 to I8)
+     - 8c6c81f (working copies)
+     - GDS, make skew; I3 sign-off electrical, slack, antenna and others
+     - -0.017 (I8, ECO); +0.232 (I3, sign-off)
+     - -0.0 (I8, ECO)
+     - +0.093 (I8, ECO)
+     - 4,496 tracks on 2,424 edges (I6)
+     - 0
+     - 6,289,100 (die)
+     - 21_outline_at_55.rst

@@ -73,14 +73,55 @@ proc scan_enable_slew_count {extraction_rules} {
   write_spef $::env(REPORT_DIR)/scan_enable_round.spef
   read_spef $::env(REPORT_DIR)/scan_enable_round.spef
   set count [sta::max_slew_violation_count]
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set ::scan_enable_slow_loads {}
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+        lappend ::scan_enable_slow_loads [get_full_name $pin]
+      }
+    }
+  }
   read_sdc $::env(ECO_SDC)
   set_propagated_clock [all_clocks]
   return $count
+}
+
+# A load that is still too slow sits at the end of a long wire, which the placement estimate of the repair below
+# does not see (1.66 ns at one buffer's input in one layout, unchanged through two rounds). The loads of such a
+# net get one buffer halfway between their driver and them.
+proc buffer_slow_loads {} {
+  set groups {}
+  foreach name [lsort -unique $::scan_enable_slow_loads] {
+    set pin [get_pins $name]
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] $name
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  dict for {net names} $groups {
+    set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction == output"]
+    if {[llength $driver] != 1} continue
+    set points [lmap name [concat [get_full_name $driver] $names] {
+      set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+      list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }]
+    set load_x [expr {[tcl::mathop::+ {*}[lmap point [lrange $points 1 end] {lindex $point 0}]] / [llength $names]}]
+    set load_y [expr {[tcl::mathop::+ {*}[lmap point [lrange $points 1 end] {lindex $point 1}]] / [llength $names]}]
+    lassign [lindex $points 0] driver_x driver_y
+    insert_buffer -load_pins [get_pins $names] -buffer_cell sky130_fd_sc_hd__buf_4 \
+      -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
+      -buffer_name scan_enable_repeater -net_name scan_enable_repeater
+    incr added
+  }
+  return $added
 }
 set free_slew_counts [list [scan_enable_slew_count $extraction_rules]]
 for {set round 1} {$round <= 2 && [lindex $free_slew_counts end] > 0} {incr round} {
   unset_case_analysis [get_ports scan_en]
   global_route -start_incremental
+  puts "eco: round $round, [buffer_slow_loads] nets with slow loads buffered halfway"
   estimate_parasitics -placement
   repair_design -slew_margin 20 -cap_margin 10
   read_sdc $::env(ECO_SDC)

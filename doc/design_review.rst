@@ -451,6 +451,123 @@ in the README as weaknesses.
      - Minor
      - Stated in the plan's timing budgets and the constraints (unchanged since release 1.0).
      - sign-off's sdc and slack checks
+   * - R56
+     - Channel widths at the specified outline: by the plan's own rule (3.04 tracks a um, 5 um halos) the ring
+       channels fill 70.5%, the 36-net gaps 60% and the pool read channel 80%, not the 87% stated, and the east
+       gap (36 nets in 10.8 um to the core's edge) fills 110% of its raw tracks.
+     - Serious
+     - The 87% is the floorplan's own figure for the share of the width that the channels take against their
+       sizing at 35%, not a per-channel fill; the plan now gives the widths without it. The east gap's write nets
+       reach their pins through the die's margin outside the core as well as the gap. Detailed routing of the
+       specified outline completed with no rule violation in every draw (runs/21), so no channel was widened.
+     - ``make channel-load`` (a project check of ``make signoff``), sign-off's routing check
+   * - R57
+     - The output pool's port-1 control pins (csb1, addr1[6:2]) lie on the macro's short edge that is flush with
+       the core's north or south edge, and addr1[8:7] on the port-0 edge, far from the band and from the read
+       channel, so the plan's "no pin more than 530 um from the band" is false by about 150 um.
+     - Serious
+     - The pins are reached through the die's margin (5.44 um) outside the core, as in releases 1.2 and 1.3, whose
+       layouts route with no rule violation and pass LVS; the read address path has several ns of slack. The
+       plan's distance claim is withdrawn for port 1.
+     - sign-off's routing, lvs and slack checks
+   * - R58
+     - A back-to-back read: routed, a read data register may come up to 0.074 ns after its macro's pin (0.124 ns
+       of routing shift less the 0.05 ns margin), so the macro must hold dout about 0.075 ns after its own rising
+       edge. No run measures that hold; the kit's model holds it 1 ns by an arbitrary value.
+     - Major
+     - Open. ``make skew`` holds the offset within 0.10 ns, and the release runs read it well under that, but the
+       macro's real hold of dout after a rising edge has not been measured at transistor level at ss or ff.
+     - ``make skew``; a dout hold case for ``make sram-idle`` is not written
+   * - R59
+     - Static drop at the band's centre: met5 in the band is fed only from its west and east ends, about 1,580 um
+       away, and the plan gives no current to judge the drop; a hand estimate at 130 to 250 mW reads 28 to 91 mV.
+     - Major
+     - Sign-off's ir check computes the drop from the workload's power with the feed points written from the final
+       DEF, and judges it against 3% per rail (the release 1.3 run, runs/22). The block's share of the chip's
+       budget stays its measured drop, stated in the integration notes.
+     - sign-off's ir check
+   * - R60
+     - The IR limit is shared between levels by the requirements, and the plan gives the block the whole 3%.
+     - Major
+     - The specification's limit file holds 3% per rail for this block and is locked; the integration notes give
+       the measured drop as the block's share, which leaves the rest to the chip. No change.
+     - sign-off's ir check; doc/integration.rst, Power
+   * - R61
+     - The macro clock pins have no skew bound: a clkbuf_2 step is 0.18 to 0.33 ns at ss, so a macro pin can end
+       0.38 ns after its latest read data register, and up to about 1.0 ns after the earliest register; the hold
+       of the macro's inputs at ff loses the same.
+     - Major
+     - As R51: the macro pins are delayed on purpose and their paths are timed at their pins, so sign-off's hold
+       and setup checks cover them; ``make skew`` reports the latest macro pin against the earliest register. The
+       plan's 0.15 ns step now reads as the typical figure.
+     - sign-off's slack check (hold at ff), ``make skew``
+   * - R62
+     - The idle runs cover the typical models only, at 27 and 100 C, with no wiring parasitics, and not an idle
+       after a read, the pool's port 1 reading the row that port 0 holds open, or the first access after reset
+       from the deselected state. The idle can also last longer than the gap between frames (a stalled source).
+     - Major
+     - Open. The runs showed the bit line levels settled by mid-stretch and unchanged at 20 ms, which bounds a
+       longer stall at the typical corner; the other corners and cases are not run.
+     - ``make sram-idle`` (typical corner only)
+   * - R63
+     - The SRAM address and mask pins' 0.04 ns limit cannot be overridden by an SDC limit, so sign-off's slew check
+       would fail on about 162 pins.
+     - Major
+     - Sign-off holds pins listed under [[timing.macro_pin]] to the SDC's limit in place of their own, with the
+       reason in the configuration; its electrical check passed with them listed. No change.
+     - sign-off's electrical check
+   * - R64
+     - The plan's channel widths use 5 um halos, while utilization counts 10 um halos, also outside the core for
+       the tiers flush with its edges; counted inside the core alone, utilization would read 52.9%.
+     - Minor
+     - Utilization is counted as the specification counts it, with a 10 um halo round every macro
+       (``make check-outline``); the 5 um halo is the layout's keep-out. No change.
+     - ``make check-outline``
+   * - R65
+     - "85% of the band's free area" has no derivation; cells and padding give 57 to 69%.
+     - Minor
+     - The figure is the global placer's minimum feasible density, which counts every cell with two padding sites;
+       the plan now says so.
+     - the placement log
+   * - R66
+     - The spare cell figures: 92 clusters of 13 cells make 1,196, not 1,104; the RTL holds no spares, so an
+       equivalence proof cannot keep them "in both netlists".
+     - Minor
+     - 1,104 is the spare gates and flops, without the 92 tie cells; the plan now says so. The two layout proofs
+       compare netlists that both hold the spares; the proof against the RTL reads the placement netlist, whose
+       spares drive nothing.
+     - ``make cell-area``, ``make equiv``
+   * - R67
+     - The port register step adds clkbuf_1 cells of 0.17 to 0.40 ns each against a 0.05 ns window, and routing
+       shifts the registers by up to 0.15 ns afterwards.
+     - Minor
+     - The step aims at the estimate, and ``make skew`` judges the routed layout against 0.25 ns at both corners,
+       where the architecture's balanced north-edge branch sets the limit. Release 1.3's run is in runs/22.
+     - ``make skew``
+   * - R68
+     - The SRAM unit bench has no access in the first cycle after reset, which the requirements ask of the tests.
+     - Minor
+     - Open for the unit bench. The top-level bench's reset run (``+test=reset``) resumes traffic after reset.
+     - not covered in the unit bench
+   * - R69
+     - ``make test-mutant-94`` and ``make test-skew-read`` look like tests of sign-off's checks.
+     - Minor
+     - Neither tests sign-off: the first runs the project's own column record bench on a mutated copy of the RTL,
+       and the second runs the project's own ``make skew`` on a layout with one delay bypassed. No change.
+     - none needed
+   * - R70
+     - Figures without a source: "426 read data pins", "260,000 um2, 17.8%", the 760 um band of release 1.1, the
+       3.6 ns on ``m_axis_tready``, and a 0.2 ns register setup.
+     - Minor
+     - The 426 lines came from the ECO round's electrical report of the layout without channel cells, and now read
+       as over 400 pins; 17.8% is of the placer's movable area, as its log states; 3.6 ns on ``m_axis_tready``
+       follows the requirements' input delay for every stream input and is held by sign-off's sdc check; the
+       0.2 ns setup is an estimate in the timing budgets.
+     - sign-off's sdc check
+
+The rows from R56 on come from a review of the release 1.3 plan sections (Port clocks, Port idle states, the
+clock tree's port register step, Floorplan, Channel widths, Outline, Spare cells, Power grid, Timing budgets),
+worked through from the requirements and those sections alone, with the kit's views for figures.
 
 Two cases closed without a change. The gate cannot glitch at the edges of a gated stretch, since the selects
 come from registers on the ungated clock and leave about 7 ns of the gate's setup, and a write followed at once by

@@ -240,6 +240,22 @@ chains shift on scan_clk at 25 MHz with ``test_mode`` and ``scan_en`` at 1, whic
 There is one test clock and no lockup latch, and no chain ends on the reset synchronizer's first stage.
 ``make scan-sim`` shifts a pattern through every chain of the netlist.
 
+Spare cells
+-----------
+
+The block holds 1,104 spare cells in 92 clusters over the logic band, named ``spare_<cluster>_<cell>_<n>``, each
+cluster with its tie cell ``spare_<cluster>_tie`` and the nets ``spare_<cluster>_low`` (flop inputs) and
+``spare_<cluster>_high`` (gate inputs). Every cluster has two inv_2, two nand2_2, two nor2_2, an and2_2, an or2_2,
+a mux2_2, a buf_2, an sdfrtp_1 and an sdfxtp_1. Their outputs are open, and the flops are on no scan chain. To use
+one in a metal-only change:
+
+- Clear its dont_touch, move its inputs from the tie net to the fix's nets and connect its output.
+- For a flop, connect CLK to the nearest clock tree leaf net and RESET_B to its unit's reset copy.
+- To keep full scan, connect SCE to the nearest ``scan_en`` net and splice SCD and Q into the nearest chain. The
+  chain lengths then differ by up to two.
+- Route only the touched nets again (incremental global route, their wires destroyed, detailed route), and move no
+  cell, so that the base layers stay as they are.
+
 Estimates
 ---------
 

@@ -321,7 +321,7 @@ The clock tree stage closes the gap by delay on the macro's side. After the tree
 gets a clkbuf_2 between its port gate and the pin, round by round, until its latest read data register comes at
 least 0.05 ns before the pin at both corners by the same measure, on placement estimates. Routing moved the
 registers up to 0.124 ns later against their pin than that estimate (runs/21), which the margin and the 0.10 ns
-bound of ``make skew`` cover together. A clkbuf_2 adds about 0.15 ns at the slow corner. Since the
+bound of ``make skew`` cover together. A clkbuf_2 adds 0.18 to 0.33 ns at the slow corner. Since the
 buffers are cells of the clock tree's own kind, they scale between the corners as the tree above the registers
 does, and the fast corner follows. The delay moves the macro's edge later, which costs the read path (2.6 ns of
 setup slack in release 1.1) and the hold of the macro's inputs (0.11 ns at the fast corner in release 1.1), so the
@@ -736,9 +736,11 @@ edge at the middle of the band.
   each tied pin a tie cell or buffer of its own and a net along the channel.
 - Each rotated macro gets met5 straps centred on its met4 ring bars, which run east to west once rotated.
 
-With the band between the tiers, no macro pin lies more than 530 um from the band, and each channel carries only
+With the band between the tiers, no port-0 pin lies more than 530 um from the band, and each channel carries only
 its own tier's nets. In the floorplan of releases 1.0 to 1.1 (band above both tiers) the lower tier's nets ran
 the whole height of the upper tier, and each channel carried both tiers.
+The output pool's port-1 control pins (csb1, addr1) lie on the macro's far short edge and at the far end of its
+port-0 edge, and are reached through the die's margin outside the core.
 
 Channel widths
 ~~~~~~~~~~~~~~
@@ -749,7 +751,8 @@ ring slot face the channel, since their select pairs them. The pool selects amon
 both of its read buses count in full. Stream pins over a channel add their nets to its upper tier. Tied and open
 pins take no track out of the channel. Raw vertical tracks are met2 at 0.46 um and four of every five met4 tracks
 at 0.92 um, 3.04 a um, and a 5 um halo lies on both sides. At the specified outline the channels share the width
-that the columns leave in proportion to these counts, which fills them to 87% of their raw tracks.
+that the columns leave in proportion to these counts. The last gap is what is left to the core's east edge, and
+the write nets of that pool column reach their pins through it and through the die's margin outside the core.
 
 .. list-table::
    :header-rows: 1
@@ -798,7 +801,7 @@ the global router's capacities under-read the channels. Every column also starts
 least 1.16 um from a reserved met4 track.
 
 A channel that holds no cell was tried too. It routed at 80%, but with the read data registers at the channel's
-mouth up to 690 um from their pins, 426 read data pins drove about 0.1 pF against the 27.6 fF that the macro's
+mouth up to 690 um from their pins, over 400 read data pins drove about 0.1 pF against the 27.6 fF that the macro's
 view allows. The read data registers must stand within about 150 um of wire of their pins.
 
 Outline
@@ -841,13 +844,15 @@ specification counts it. The core is 1.6 times as wide as it is tall.
      - 55.0%
 
 The two tiers take 2 x 683.1 = 1366.2 um of the core's height, flush with its edges, and the band the rest. At 55%
-the free core is 1.058 / 0.55 = 1.924 mm2, and with the macros and their halos the core is 6.221 mm2. Global
-placement then needs 85% of the band's free area, with the padding sites, and the detailed router completes it.
+the free core is 1.058 / 0.55 = 1.924 mm2, and with the macros and their halos the core is 6.221 mm2. The global
+placer then reports a minimum feasible density of 85%, counting two padding sites on every cell, and the detailed
+router completes the layout.
 
 Spare cells
 ~~~~~~~~~~~
 
-The layout holds 1,104 spare cells, 1.0% of the synthesized cells, so that a fix after release can be made in metal
+The layout holds 1,104 spare gates and flops, 1.0% of the synthesized cells, and 92 tie cells for them, so that a
+fix after release can be made in metal
 alone. They stand in 92 clusters on a grid of 23 columns and 4 rows over the band, clear of the band's middle row
 (the clock trunk), the channels and the channel mouths. Every cluster holds two inv_2, two nand2_2, two nor2_2, an
 and2_2, an or2_2, a mux2_2, a buf_2, an sdfrtp_1, an sdfxtp_1 and a tie cell of its own, 11,396 um2 in all. The

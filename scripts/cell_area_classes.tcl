@@ -86,10 +86,11 @@ set classes {
   gate_copy      "clock gate copies (*_bank<N>)"
   clock_drawn    "drawn clock structure (clock_region, branch, trunk)"
   sram_delay     "SRAM clock pin delay (sram_clock_delay_*)"
+  clock_delay    "clock delay of port and early capture registers (port_clock_delay*, early_capture_delay*)"
   clock_tree     "clock tree buffers (clkbuf_*)"
   setup_buffer   "setup repair buffers and inverters (rebuffer*)"
   setup_remap    "logic rebuilt by setup repair (remap*)"
-  electrical     "slew and load repair (load_slew*, max_cap*, wire*)"
+  electrical     "slew and load repair (load_slew*, max_cap*, wire*, scan_enable_repeater*)"
   hold_scan      "hold buffers, scan shift paths"
   hold_sram      "hold buffers, SRAM interfaces"
   hold_function  "hold buffers, functional paths"
@@ -224,10 +225,11 @@ proc added_class {inst name master} {
   foreach {pattern class} {
     {^clock_(region|branch|trunk)_\d+$} clock_drawn
     {^sram_clock_delay_\d+$}            sram_delay
+    {^(port_clock_delay|early_capture_delay)\d+$} clock_delay
     {^clkbuf_}                          clock_tree
     {^rebuffer\d+$}                     setup_buffer
     {^remap\d+$}                        setup_remap
-    {^(load_slew|max_cap|wire)\d+$}     electrical
+    {^(load_slew|max_cap|wire|scan_enable_repeater)\d+$} electrical
     {^(port_buffer\d+|scan_out_buffer_\d+)$} port_buffer
     {^(antbuf|antload)\d+$}             antenna_buffer
   } {

@@ -731,9 +731,12 @@ edge at the middle of the band.
   then the accumulator, the lanes side by side, and reorder control with the transmitter.
 - SRAM interface registers sit in the channels next to their pins. A register that serves macros in both tiers
   (the pool's and the diagonal buffer's write data) is left to the placer, which puts it in the band.
-- Each macro's tied inputs (the unused port's address and clock, the write masks) share one tie cell for each
-  level, which repairs leave alone. Synthesis ties every constant to one of two nets, and layout repair had given
-  each tied pin a tie cell or buffer of its own and a net along the channel.
+- Each tied macro input (the unused port's address and clock, the write masks) gets a tie cell and a diode of its
+  own beside its pin, which repairs leave alone. Synthesis ties every constant to one of two nets, and layout
+  repair had given each tied pin a tie cell or buffer placed anywhere, on a net along the channel. One tie for
+  each level and macro then served pins on three of the macro's edges: its met4 branches broke the antenna ratio
+  (6,044 against 400 on one) and the router's loops between neighbouring pins left met4 holes under the 0.2 um2
+  of rule m4.7, so each pin now has its own, on a net of a few microns.
 - Each rotated macro gets met5 straps centred on its met4 ring bars, which run east to west once rotated.
 
 With the band between the tiers, no port-0 pin lies more than 530 um from the band, and each channel carries only

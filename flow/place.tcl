@@ -178,8 +178,13 @@ puts "place: $held_selects read select gates held beside the read register neare
 # Synthesis ties every constant input to one of two tie nets, and layout repair then gave the tied SRAM inputs (an
 # unused port's address, the write masks) buffers or tie cells of their own, each on a net that could run along the
 # channel to its pin: 22 of the 118 nets at a ring channel's mouth were such ties in one layout. Every macro gets
-# one tie cell for each level, on one net, and repairs leave both alone. Such a net runs along the macro's edge, and
-# antenna repair passes it by, so it carries a diode of its own: two of them broke the met4 ratio without.
+# tie cells of its own, and repairs leave them alone. Antenna repair passes such nets by, so each carries a diode of
+# its own: two of them broke the met4 ratio without. One tie for each level and macro then served pins on three of
+# the macro's edges over up to 354 um of met4, and sign-off found a 92 um branch of one at an antenna ratio of 6,044
+# against 400, without the credit of the net's diode. The router also joined neighbouring pins of such nets on met4
+# in loops that left holes of 0.09 um2 (six of them, all on these nets, against the 0.2 um2 of rule m4.7), a rule
+# it does not check. Every tied pin therefore gets a tie cell and a diode of its own, which placement puts beside
+# the pin, on a net that reaches only that pin.
 set tie_master [[ord::get_db] findMaster sky130_fd_sc_hd__conb_1]
 set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
 set sram_ties 0
@@ -195,23 +200,22 @@ foreach macro [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? 
     }
   }
   dict for {level iterms} $tied {
-    if {$iterms eq ""} continue
-    set tie [odb::dbInst_create $block $tie_master sram_tie_$sram_ties]
-    set net [odb::dbNet_create $block sram_tied_$sram_ties]
-    [$tie findITerm $level] connect $net
     foreach iterm $iterms {
+      set tie [odb::dbInst_create $block $tie_master sram_tie_$sram_ties]
+      set net [odb::dbNet_create $block sram_tied_$sram_ties]
+      [$tie findITerm $level] connect $net
       $iterm disconnect
       $iterm connect $net
+      set diode [odb::dbInst_create $block $diode_master sram_tie_diode_$sram_ties]
+      [$diode findITerm DIODE] connect $net
+      $tie setDoNotTouch 1
+      $diode setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr sram_ties
     }
-    set diode [odb::dbInst_create $block $diode_master sram_tie_diode_$sram_ties]
-    [$diode findITerm DIODE] connect $net
-    $tie setDoNotTouch 1
-    $diode setDoNotTouch 1
-    $net setDoNotTouch 1
-    incr sram_ties
   }
 }
-puts "place: $sram_ties tie cells of their own for the SRAMs' tied inputs"
+puts "place: $sram_ties tie cells of their own for the SRAMs' tied inputs, one for each pin"
 
 # GLOBAL PLACEMENT
 set density [expr {[info exists ::env(PLACE_DENSITY)] ? $::env(PLACE_DENSITY) : 0.60}]

@@ -62,6 +62,59 @@ if {[info exists ::env(ECO_CLOCK_SKEW)] && $::env(ECO_CLOCK_SKEW) ne ""} {
   repair_routed_design $extraction_rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 }
 
+# EARLY CAPTURE REGISTERS
+# After the routed repair one register of the blend stage still missed setup by 17 ps at the slow corner, on a path
+# from the configuration FIFO's read pointer that the routed repair could not shorten further. Its clock pin came
+# 0.32 ns before the launching register's, while its own outputs had 1.8 ns of setup slack and 0.2 ns of hold
+# slack. Each register that still misses setup, on the full extraction, and whose own outputs have setup slack of
+# at least 0.5 ns at the slow corner and hold slack of at least 0.15 ns at the fast one, takes its clock through a
+# clkbuf_1 beside it, which delays its capture by about 0.15 ns at the slow corner and 0.06 ns at the fast one.
+# At most 20 registers are so treated; the routed repair then runs once more, ahead
+# of the scan enable rounds, which count the slews that it leaves.
+proc early_capture_registers {extraction_rules} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $::env(REPORT_DIR)/early_capture.spef
+  read_spef $::env(REPORT_DIR)/early_capture.spef
+  set chosen {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+      -slack_max 0.0] {
+    set endpoint [get_property $path endpoint]
+    set cell [get_cells -quiet -of_objects $endpoint]
+    if {[llength $cell] != 1 || ![regexp {^sky130_fd_sc_hd__s?df} [get_property $cell ref_name]]} continue
+    set clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock"]
+    if {[llength $clock_pin] != 1} continue
+    set setup_out [find_timing_paths -from $cell -path_delay max -corner slow]
+    set hold_out [find_timing_paths -from $cell -path_delay min -corner fast]
+    if {[llength $setup_out] != 1 || [llength $hold_out] != 1} continue
+    if {[get_property $setup_out slack] < 0.5 || [get_property $hold_out slack] < 0.15} continue
+    dict set chosen [get_full_name $clock_pin] [get_property $path slack]
+    if {[dict size $chosen] >= 20} break
+  }
+  return $chosen
+}
+proc delay_early_captures {chosen} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name slack} $chosen {
+    set box [[sta::sta_to_db_pin [get_pins $name]] getBBox]
+    insert_buffer -load_pins [get_pins $name] -buffer_cell sky130_fd_sc_hd__clkbuf_1 \
+      -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
+      -buffer_name early_capture_delay -net_name early_capture_clock
+    puts [format "eco: early capture register %s, setup slack %.3f ns, gets a clock delay buffer" $name $slack]
+  }
+  return [dict size $chosen]
+}
+set early_captures [early_capture_registers $extraction_rules]
+puts "eco: [dict size $early_captures] early capture registers to delay"
+if {[dict size $early_captures] > 0} {
+  global_route -start_incremental
+  delay_early_captures $early_captures
+  detailed_placement
+  global_route -end_incremental
+  detailed_route_first [clock_trunk_nets [ord::get_db_block]] -bottom_routing_layer met1 -top_routing_layer met4 -verbose 0
+  repair_routed_design $extraction_rules $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+}
+
 # SCAN ENABLE SLEW AFTER THE ROUTED REPAIR
 # The routed repair times each mode under its case analysis, so its sizing and rerouting can leave the scan
 # enable tree over the slew limit unseen (69 pins at the slow corner after the first ECO). The tree is counted on
@@ -110,9 +163,21 @@ proc buffer_slow_loads {} {
     set load_x [expr {[tcl::mathop::+ {*}[lmap point [lrange $points 1 end] {lindex $point 0}]] / [llength $names]}]
     set load_y [expr {[tcl::mathop::+ {*}[lmap point [lrange $points 1 end] {lindex $point 1}]] / [llength $names]}]
     lassign [lindex $points 0] driver_x driver_y
+    # Clock gate copies are held against repair, and the buffer could not take their scan enable pins while so
+    # held (RSZ-3006): the hold is lifted for the insertion alone, which moves only their pin to the new net.
+    set held [lmap name $names {
+      set inst [[sta::sta_to_db_pin [get_pins $name]] getInst]
+      expr {[$inst isDoNotTouch] ? $inst : [continue]}
+    }]
+    foreach inst $held {
+      $inst setDoNotTouch 0
+    }
     insert_buffer -load_pins [get_pins $names] -buffer_cell sky130_fd_sc_hd__buf_4 \
       -location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]] \
       -buffer_name scan_enable_repeater -net_name scan_enable_repeater
+    foreach inst $held {
+      $inst setDoNotTouch 1
+    }
     incr added
   }
   return $added

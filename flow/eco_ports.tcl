@@ -136,6 +136,43 @@ foreach tie $ties {
 }
 puts "port buffers: $retied constant loads tied locally, $removed inverters and buffers of constant trees removed"
 
+# INPUT PORT DIODES
+# The chip's wire to an input pin adds to the block's own wire between the pin and its first load, and the
+# abstract gives the chip only the gate area behind the pin. A small top that routed the ports from its edge read
+# an antenna ratio of 404 against 400 on met2 at s_axis_tdata[1], whose wire in the block already gave 394. Every
+# input port other than a clock source therefore gets a diode beside its pin, which the abstract then states as
+# diffusion area, and its net is routed again.
+set clock_sources {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_sources [get_full_name $source]
+  }
+}
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net == "NULL" || [$net getSigType] in {POWER GROUND}
+      || [lsearch -exact $clock_sources [$bterm getName]] >= 0} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 2 * $dbu), [$core xMax] - 4 * $dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 2 * $dbu), [$core yMax] - 4 * $dbu)}]
+  set diode [odb::dbInst_create $block $diode_master port_diode_$port_diodes]
+  [$diode findITerm DIODE] connect $net
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend added port_diode_$port_diodes
+  incr port_diodes
+}
+puts "port buffers: $port_diodes input ports get a diode beside their pin"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {

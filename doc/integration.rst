@@ -79,6 +79,11 @@ no layer lies above met5. Li1 to met3 are obstructed over the whole die. On met4
 the block's own shapes, and each SRAM footprint is obstructed whole on met4. The reserved tracks are therefore
 open outside the SRAMs.
 
+Each input pin other than ``clk_core`` and ``scan_clk`` has a diode beside it inside the block, which the abstract
+states as diffusion area (0.4347 um2 on each), so the chip's wire to the pin is protected against the antenna
+rule together with the block's own wire. Without it the small top of ``make check-views-top`` read 404 against the
+ratio of 400 on met2 at ``s_axis_tdata[1]`` in the release 1.3 run on commit 12b4850.
+
 ``make check-abstract`` holds the abstract's met4 shapes to the reserved tracks and SRAM footprints of the
 compliance report (``scripts/check_abstract_tracks.tcl``, which runs the report's own definition on the routed
 design). ``make test-abstract-check`` plants one met4 obstruction on a reserved track and must see the check
@@ -162,15 +167,15 @@ take 1.8 V on the same nets. The chip's met5 straps must meet the block's met5 s
 edges, and its met4 straps the met4 strap ends on the north and south edges, at the supply pins of the abstract.
 
 The specification allows 3% static drop per rail across both levels together, since their drops add. Sign-off
-fed the block at every second strap end on its edges and measured 1.44% (25.9 mV) on VPWR and 1.25% (22.6 mV) on
-VGND with each SRAM at 6 mW, at the workload's activity (release 1.2 run, runs/19_release_1_2.rst), worst in the
-middle of the band between the SRAM tiers. Since release 1.2 the band meets no north or south edge, so most of its
+fed the block at 22 points on its edges and measured 1.47% (26.4 mV) on VPWR and 1.48% (26.7 mV) on VGND with
+each SRAM at 6 mW, at the workload's activity (release 1.3 run, runs/22_release_1_3.rst), worst in the middle of
+the band between the SRAM tiers. Since release 1.2 the band meets no north or south edge, so most of its
 feed comes through the met5 strap ends on the west and east edges. The chip's grid must therefore hold its own
-drop at the block's supply pins to 1.56% on VPWR and 1.75% on VGND, and feed at least those strap ends. The drop
+drop at the block's supply pins to 1.53% on VPWR and 1.52% on VGND, and feed at least those strap ends. The drop
 figures rest on the SRAMs' typical view and the 6 mW assumption, so they are estimates.
 
-The block takes 257.3 mW on the workload at tt_025C_1v80 (release 1.2 run, runs/19), of which 90.0 mW are the
-SRAMs, 60.0 mW the clock network, 47.9 mW sequential and 59.5 mW combinational cells. Release 1.0
+The block takes 239.9 mW on the workload at tt_025C_1v80 (release 1.3 run, runs/22), of which 90.0 mW are the
+SRAMs, 53.9 mW the clock network, 49.8 mW sequential and 46.2 mW combinational cells. Release 1.0
 took 371.7 mW. The SRAMs' share comes from their typical view, which books the same clock-pin energy at every edge
 whether the chip select is active or not. The port clocks are now gated to their accesses, which removes the idle
 edges from that count, so on silicon the saving is likely smaller than the figure shows and the figure is an
@@ -204,17 +209,19 @@ edge at the block's clock pin plus the insertion delay in the table at the end. 
 insertion delay in their arcs.
 
 Each SRAM port is clocked through a clock gate only in the cycles that access it, and a port that the design
-never uses (port 1 of the line ring and diagonal buffer) has its clock tied low. The read data registers beside
+never uses (port 1 of the line ring and diagonal buffer) has its clock tied high, so that no word line of it can
+open whatever its select flop powered up holding (doc/plan.rst, Port idle states). The read data registers beside
 each macro are gated too and load at the rising edge after an access. In scan shift ``scan_en`` opens every gate,
 so the macros see every edge of ``scan_clk`` and their contents are not kept across a scan test.
 
 ``scripts/clock_skew.tcl`` (``make skew``) reports the skew over the registers, the spread of the stream port
 registers about the mean, how late the latest SRAM clock pin comes, and how far each read data register comes
 after its macro's clock pin, in both modes and at both corners. Each SRAM clock pin is delayed on purpose by a few
-clock buffers, so that no read data register takes ``dout`` after its macro's next edge. On the release 1.2 layout
-the mean insertion delay is 4.678 ns at the slow corner and 1.841 ns at the fast one, the skew 0.524 ns and
-0.206 ns against the specification's 0.6 ns, the port registers lie within 0.096 ns of the mean, and the read data
-registers come at most 0.014 ns after their macros (runs/19_release_1_2.rst). Release 1.0 had 6.40 ns of insertion
+clock buffers, so that no read data register takes ``dout`` after its macro's next edge. On the release 1.3 layout
+the mean insertion delay is 4.520 ns at the slow corner and 1.782 ns at the fast one, the skew 0.449 ns and
+0.193 ns against the specification's 0.6 ns, the port registers lie within 0.168 ns of the mean, and every read
+data register comes before its macro's clock pin, by 0.155 ns at the least at the slow corner and 0.052 ns at the
+fast one (runs/22_release_1_3.rst). Release 1.0 had 6.40 ns of insertion
 delay.
 
 Reset and test
@@ -271,7 +278,7 @@ The stream port paths of the models touch no SRAM.
 Figures that follow the outline
 -------------------------------
 
-These come from the release 1.2 layout (commit 2138f83), from its release run (runs/19_release_1_2.rst) and from
+These come from the release 1.3 layout (commit 1e290cc), from its release run (runs/22_release_1_3.rst) and from
 the views and project checks made in that run.
 
 .. list-table::
@@ -282,35 +289,39 @@ the views and project checks made in that run.
      - Value
      - Record
    * - die, core
-     - 3393.9 x 2124.3 um, 3377.3 x 2113.4 um
-     - release 1.2
+     - 3171.7 x 1982.9 um (6,289,100 um2), 3155.1 x 1972.0 um
+     - release 1.3
    * - reserved met4 tracks
-     - 738
-     - release 1.2
+     - 690
+     - release 1.3
    * - north and west signal pins
-     - 36 input stream pins 0.92 um apart, 36 output stream pins 2.76 um apart, 37 west at 6.8 um pitch
-     - release 1.2
+     - 36 input stream pins 0.92 um apart over the gap between the second and third ring columns, 36 output stream
+       pins 0.92 um apart over the pool's read channel, 37 west pins, in the order of flow/pin_order.txt
+     - release 1.3
    * - supply pins in the abstract
-     - VPWR 50, VGND 54, at the ends of the met5 and met4 straps on the block's edges
-     - release 1.2
-   * - static drop, VPWR and VGND
-     - 1.44% (25.9 mV) and 1.25% (22.6 mV) (estimate)
-     - release 1.2
+     - VPWR 42, VGND 42, at the ends of the met5 and met4 straps on the block's edges
+     - release 1.3
+   * - static drop, VGND and VPWR
+     - 1.48% (26.7 mV) and 1.47% (26.4 mV) (estimate)
+     - release 1.3
    * - power on the workload
-     - 257.3 mW (estimate)
-     - release 1.2
+     - 239.9 mW (estimate)
+     - release 1.3
    * - mean clock arrival at the registers, func, without derates
-     - 4.564 ns slow, 1.667 ns fast, 2.533 ns typical
-     - release 1.2 views
+     - 4.402 ns slow, 1.589 ns fast, 2.425 ns typical
+     - release 1.3 views
    * - mean clock arrival at the registers, shift, without derates
-     - 4.567 ns slow, 1.667 ns fast
-     - release 1.2 views
+     - 4.363 ns slow, 1.575 ns fast
+     - release 1.3 views
    * - mean clock insertion delay, func, slow and fast corner, with 5% derates
-     - 4.678 ns and 1.841 ns
-     - make skew in the release 1.2 run
+     - 4.520 ns and 1.782 ns
+     - make skew in the release 1.3 run
    * - skew over the registers, slow and fast corner, with 5% derates
-     - 0.524 ns and 0.206 ns
-     - make skew in the release 1.2 run
+     - 0.449 ns and 0.193 ns
+     - make skew in the release 1.3 run
    * - stream port registers from the mean, slow and fast
-     - 0.096 ns and 0.078 ns
-     - make skew in the release 1.2 run
+     - 0.168 ns and 0.071 ns
+     - make skew in the release 1.3 run
+   * - spare cells
+     - 1,104 in 92 clusters with 92 ties (section Spare cells)
+     - release 1.3

@@ -401,3 +401,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 6,289,100 (die)
      - 21_outline_at_55.rst
+   * - release 1.3, specified outline, make signoff from a clean clone
+     - 1e290cc
+     - complete sign-off, SIGNOFF PASS
+     - +0.166 (sign-off)
+     - 0
+     - +0.090 (sign-off)
+     - 5,782 tracks on 2,716 edges
+     - 0
+     - 6,289,100 (die)
+     - 22_release_1_3.rst

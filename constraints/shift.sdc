@@ -26,6 +26,10 @@ set sram_late [dict get {slow 1.95 typical 1.10 fast 1.10 flow 1.95} $corner_rol
 set sram_early [dict get {slow 0.90 typical 0.90 fast 0.59 flow 0.59} $corner_role]
 set_timing_derate -cell_delay -late $sram_late [get_lib_cells */$sram_master]
 set_timing_derate -cell_delay -early $sram_early [get_lib_cells */$sram_master]
+# The macro's setup and hold checks scale with its delays: the late factor on its setup margins and the early
+# one on its hold margins. A cell-delay derate leaves check arcs at their typical values.
+set_timing_derate -cell_check -late $sram_late [get_lib_cells */$sram_master]
+set_timing_derate -cell_check -early $sram_early [get_lib_cells */$sram_master]
 
 # SLEW
 # As in func.sdc: data nets at the kit's limit, clock nets at 0.5 ns.

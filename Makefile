@@ -227,7 +227,7 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 PROJECT_CHECKS := compliance test-compliance skew test-skew-read scan-sim test-scan-sim equiv test-equiv-layout xcheck xcheck-netlist rate test-rate \
   check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check compare-views \
   test-compare-views check-views-top test-views-top routed-timing sram-unit test-sram-unit line-record-unit test-mutant-94 bench-four-state test-port-check test-mutant-equiv \
-  sram-idle test-sram-idle channel-load test-channel-load cell-area test-cell-area
+  shift-reset test-shift-reset sram-idle test-sram-idle channel-load test-channel-load cell-area test-cell-area
 signoff: gds views
 	@status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=1; \
 	signoff run signoff/$(TOP).toml -j 6 --record --out $(BUILD)/signoff/complete || status=1; exit $$status

@@ -13,7 +13,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: rate test-rate skew test-skew-read signoff-function early xcheck xcheck-netlist sram-unit test-sram-unit line-record-unit \
   test-mutant-94 bench-four-state test-port-check scan-sim test-scan-sim equiv test-equiv-layout test-compliance \
-  check-abstract test-abstract-check check sram-idle test-sram-idle
+  check-abstract test-abstract-check check sram-idle test-sram-idle shift-reset test-shift-reset
 
 # The kit's SRAM model prints every access; the simulations use a copy that does not.
 $(SRAM_MODEL): $(SRAM_DIR)/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
@@ -166,6 +166,51 @@ test-port-check: $(SRAM_MODEL)
 	  echo "test-port-check: FAIL, reads at the write address passed"; exit 1; fi
 	@grep -m1 'a_write_read_apart' $(PORT_CHECK_BAD)/run.log || { echo "test-port-check: FAIL, the assertion did not fail"; exit 1; }
 	@echo "test-port-check: PASS, the same-word assertion failed as it must"
+
+# RESET AFTER A SCAN SHIFT IN MID-TRAFFIC
+# Small frames on clk_core, then 1,000 cycles of shift on scan_clk with every input random and clk_core stopped,
+# then a reset and the first frame of the back_to_back case, which must match beat for beat. No assertion may
+# fail, neither on the meaningless state of the shift nor after the reset. It runs at LANES as built and at
+# LANES = 4 on a copy of the RTL.
+SHIFT_RESET_DIR := $(BUILD)/shift_reset
+SHIFT_RESET_LANES4 := $(SHIFT_RESET_DIR)/lanes4
+SHIFT_RESET_TB := tests/scan/shift_reset_tb.sv
+
+shift-reset: $(SRAM_MODEL)
+	@rm -rf $(SHIFT_RESET_DIR) && mkdir -p $(SHIFT_RESET_LANES4)/rtl
+	@cp $(RTL_FILES) $(SHIFT_RESET_LANES4)/rtl/
+	sed -i 's/localparam int LANES = [0-9]*;/localparam int LANES = 4;/' $(SHIFT_RESET_LANES4)/rtl/edi_pkg.sv
+	@grep -q 'localparam int LANES = 4;' $(SHIFT_RESET_LANES4)/rtl/edi_pkg.sv \
+	  || { echo "shift-reset: FAIL, LANES is not set in the copied package"; exit 1; }
+	@status=0; for run in built lanes4; do log=$(SHIFT_RESET_DIR)/$$run.log; \
+	  if [ $$run = built ]; then files="$(RTL_FILES)"; else files="$(addprefix $(SHIFT_RESET_LANES4)/,$(RTL_FILES))"; fi; \
+	  if $(SIM_COMMAND) $(SIM_LIBS) $$files $(SHIFT_RESET_TB) --top shift_reset_tb > $$log 2>&1 \
+	    && grep '^SHIFT' $$log | tail -1 | grep -q '^SHIFT PASS' && ! grep -q 'ERROR' $$log; then \
+	    grep '^SHIFT PASS' $$log; \
+	  else status=1; echo "shift-reset: FAIL, $$run RTL ($$log):"; \
+	    grep -m3 -A1 'ERROR' $$log; grep '^SHIFT \(PASS\|FAIL\)' $$log || echo "no pass or fail line"; fi; \
+	done; exit $$status
+
+# The frame check must fail on a copy of the RTL in which the CONTROL shadow register takes its reset value only
+# at power-up, from an initializer. The traffic before the shift clears EDI_ENABLE, so after the reset the solved
+# pixels come from the polyphase filter and the frame is wrong.
+SHIFT_RESET_BAD := $(BUILD)/shift_reset_bad
+
+test-shift-reset: $(SRAM_MODEL)
+	@rm -rf $(SHIFT_RESET_BAD) && mkdir -p $(SHIFT_RESET_BAD)/rtl
+	@cp $(RTL_FILES) $(SHIFT_RESET_BAD)/rtl/
+	sed -i -e "s/logic\( *\)edi_enable_shadow;/logic\1edi_enable_shadow = 1'b1;/" -e "/edi_enable_shadow <= 1'b1;/d" \
+	  $(SHIFT_RESET_BAD)/rtl/edi_config.sv
+	@test $$(diff rtl/edi_config.sv $(SHIFT_RESET_BAD)/rtl/edi_config.sv | grep -c '^[<>]') -eq 3 \
+	  || { echo "test-shift-reset: FAIL, the edit did not take the reset off the CONTROL shadow register"; exit 1; }
+	@$(SIM_COMMAND) $(SIM_LIBS) $(addprefix $(SHIFT_RESET_BAD)/,$(RTL_FILES)) $(SHIFT_RESET_TB) --top shift_reset_tb \
+	  > $(SHIFT_RESET_BAD)/run.log 2>&1; \
+	  if grep -q '^SHIFT PASS' $(SHIFT_RESET_BAD)/run.log; then \
+	    echo "test-shift-reset: FAIL, the frame after the reset passed with EDI_ENABLE kept through it"; exit 1; fi
+	@grep '^SHIFT FAIL' $(SHIFT_RESET_BAD)/run.log || { echo "test-shift-reset: FAIL, no fail line"; exit 1; }
+	@grep -m3 'SHIFT ERROR.*pixel beat [0-9]*: got' $(SHIFT_RESET_BAD)/run.log \
+	  || { echo "test-shift-reset: FAIL, the run failed without a wrong pixel beat"; exit 1; }
+	@echo "test-shift-reset: PASS, the wrong frame after the reset failed as it must"
 
 # SCAN SHIFT
 # Chain lengths are read from the stitched netlist itself, so a cut chain cannot hide behind a stale length.

@@ -34,6 +34,8 @@ step line-record-unit make line-record-unit
 step mutant-94-fails make test-mutant-94
 step bench-four-state make bench-four-state
 step pool-port-check-fails make test-port-check
+step shift-reset make shift-reset
+step shift-reset-fails make test-shift-reset
 step xcheck-netlist make xcheck-netlist
 step frame-rate make rate
 step frame-rate-fails make test-rate

@@ -12,6 +12,7 @@ module shift_reset_tb;
   localparam int PHASE_LIMIT = 60000;         // core cycles for each phase with traffic
   localparam int DRAIN_CYCLES = 2000;
   localparam int ERROR_LIMIT = 10;
+  localparam int CAPTURE_CYCLES = 200;        // scan_clk edges in test mode with scan_en low, before the reset
   localparam realtime WATCHDOG_NS = 3.0e6;
 
   // Bit 34 is never set in a case file, so it marks the words that $readmemh left unfilled.
@@ -428,7 +429,9 @@ module shift_reset_tb;
     $display("shift_reset_tb: shift starts at %0t after %0d core cycles, LANES = %0d", $realtime, cycle,
              edi_pkg::LANES);
     scan_running = 1'b1;
-    for (int edge_index = 0; edge_index < shift_cycles; edge_index++) begin
+    // The capture edges after the shift run the functional logic from the shifted state, still on scan_clk.
+    for (int edge_index = 0; edge_index < shift_cycles + CAPTURE_CYCLES; edge_index++) begin
+      scan_en = edge_index < shift_cycles;
       scan_in = 16'(draw(32'h10000));
       s_axis_tdata = draw_word();
       {s_axis_tuser, s_axis_tlast, s_axis_tvalid, m_axis_tready} = 4'(draw(16));

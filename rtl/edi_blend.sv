@@ -466,6 +466,14 @@ module edi_blend
   end
 
   // CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) tick |-> (res_valid == tap_valid));
+  // Scan shift and capture load the registers from the chains, so the checks stay off from scan_en until the next
+  // reset.
+  logic scan_since_reset;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scan_since_reset <= 1'b0;
+    else scan_since_reset <= scan_since_reset | scan_en;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_since_reset) tick |-> (res_valid == tap_valid));
 
 endmodule

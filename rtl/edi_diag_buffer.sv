@@ -110,8 +110,16 @@ module edi_diag_buffer (
   end
 
   // CHECKS
+  // Scan shift and capture load the registers from the chains, so the checks stay off from scan_en until the next
+  // reset.
+  logic scan_since_reset;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scan_since_reset <= 1'b0;
+    else scan_since_reset <= scan_since_reset | scan_en;
+  end
+
   // Written as an implication, so that the unknown state before the first reset in a four-state simulator does not
   // fail it.
-  assert property (@(posedge clk) disable iff (!rst_n) lookup |-> !store);
+  assert property (@(posedge clk) disable iff (!rst_n || scan_since_reset) lookup |-> !store);
 
 endmodule

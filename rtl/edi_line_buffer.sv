@@ -371,8 +371,16 @@ module edi_line_buffer
   end
 
   // RX ORDER CHECKS
-  assert property (@(posedge clk) disable iff (!rst_n) pop_pixel |-> (rx_sof == start_frame));
-  assert property (@(posedge clk) disable iff (!rst_n) (pop_pixel & frame_active) |-> (rx_eol == (column == width_m1)));
-  assert property (@(posedge clk) disable iff (!rst_n) (rx_valid & rx_token) |-> frame_active);
+  // Scan shift and capture load the registers from the chains, so the checks stay off from scan_en until the next
+  // reset.
+  logic scan_since_reset;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scan_since_reset <= 1'b0;
+    else scan_since_reset <= scan_since_reset | scan_en;
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n || scan_since_reset) pop_pixel |-> (rx_sof == start_frame));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_since_reset) (pop_pixel & frame_active) |-> (rx_eol == (column == width_m1)));
+  assert property (@(posedge clk) disable iff (!rst_n || scan_since_reset) (rx_valid & rx_token) |-> frame_active);
 
 endmodule

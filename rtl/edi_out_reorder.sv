@@ -532,33 +532,41 @@ module edi_out_reorder
   assign pixel_data = output_head[29:0];
 
   // CHECKS
+  // Scan shift and capture load the registers from the chains, so the checks stay off from scan_en until the next
+  // reset.
+  logic scan_since_reset;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) scan_since_reset <= 1'b0;
+    else scan_since_reset <= scan_since_reset | scan_en;
+  end
+
   property allocation_has_page;
-    @(posedge clk) disable iff (!rst_n) allocate |-> (candidate_valid && free_map[candidate]);
+    @(posedge clk) disable iff (!rst_n || scan_since_reset) allocate |-> (candidate_valid && free_map[candidate]);
   endproperty
   a_allocation_has_page: assert property (allocation_has_page);
 
   property write_hits_owned_page;
-    @(posedge clk) disable iff (!rst_n) (write_active && !allocate) |-> !free_map[write_page];
+    @(posedge clk) disable iff (!rst_n || scan_since_reset) (write_active && !allocate) |-> !free_map[write_page];
   endproperty
   a_write_hits_owned_page: assert property (write_hits_owned_page);
 
   property free_of_held_page;
-    @(posedge clk) disable iff (!rst_n) free_enable |-> !free_map[free_page];
+    @(posedge clk) disable iff (!rst_n || scan_since_reset) free_enable |-> !free_map[free_page];
   endproperty
   a_free_of_held_page: assert property (free_of_held_page);
 
   property reserve_within_credit;
-    @(posedge clk) disable iff (!rst_n) page_reserve |-> (page_credit >= 7'd2);
+    @(posedge clk) disable iff (!rst_n || scan_since_reset) page_reserve |-> (page_credit >= 7'd2);
   endproperty
   a_reserve_within_credit: assert property (reserve_within_credit);
 
   property record_after_writes;
-    @(posedge clk) disable iff (!rst_n) record_take |-> (!write_active || (write_phase == 2'd3));
+    @(posedge clk) disable iff (!rst_n || scan_since_reset) record_take |-> (!write_active || (write_phase == 2'd3));
   endproperty
   a_record_after_writes: assert property (record_after_writes);
 
   property length_fifo_room;
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!rst_n || scan_since_reset)
       length_push |-> ((length_write_pointer - length_read_pointer) != 6'(LENGTH_DEPTH));
   endproperty
   a_length_fifo_room: assert property (length_fifo_room);
@@ -567,7 +575,7 @@ module edi_out_reorder
   // cycle would give old or new data by which port's edge comes first. The selects and addresses that the macro
   // takes at the next edge are registered from these terms.
   for (genvar macro = 0; macro < 4; macro++) begin : g_port_check
-    a_write_read_apart: assert property (@(posedge clk) disable iff (!rst_n)
+    a_write_read_apart: assert property (@(posedge clk) disable iff (!rst_n || scan_since_reset)
       (write_active && (write_page[5:4] == 2'(macro)) && read_issue && (issue_page[5:4] == 2'(macro)))
         |-> ({write_page[3:0], write_offset} != {issue_page[3:0], issue_offset}));
   end

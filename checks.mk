@@ -113,8 +113,8 @@ test-mutant-94: $(SRAM_MODEL)
 # Transient runs of the macro's own port control, read in place from the kit's netlist at the typical corner. An
 # unused port 1 with its clock tied high and its select flop set must keep every word line off. A word written on
 # port 0 must survive the longest idle stretch with the port's clock low, selected or deselected at its last edge,
-# and read back. That stretch is the gap between frames at LANES = 4, 20 ms less the 18.64 ms of a 960x540 frame. The
-# idle levels settle within its first half, so a longer gap ends alike.
+# and read back. The 1.36 ms run is longer than the gap between frames at LANES = 4, 20 ms less the 18.82 ms of a
+# 960x540 frame. The idle levels settle within its first half, so a longer gap ends alike.
 SRAM_SPICE := $(SRAM_DIR)/spice/sky130_sram_2kbyte_1rw1r_32x512_8.spice
 SPICE_MODELS := $(PDK_ROOT)/sky130A/libs.tech/combined/sky130.lib.spice
 SRAM_IDLE_STRETCH := 1.36e-3

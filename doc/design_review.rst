@@ -34,7 +34,8 @@ and then fixed in the plan. No requirement was eased. The last column names the 
        frame, the last four output rows never leave, and column 959 lacks its replicated neighbours.
      - Serious
      - A frame height register. Every line from line 2 on has W + 3 slots, and each frame ends with two empty
-       lines. Cost 0.7% at 960x540 (1.0068 cycles per output pixel at LANES = 4).
+       lines. Cost 0.7% of the slots at 960x540. With the waits for page credit, an output pixel takes 1.016 cycles
+       at LANES = 4 (plan, Rates).
      - workload (every row and column checked), back_to_back (input stops after a frame, whole frame out), small
    * - R4
      - A line of 1009 pixels makes row B 2018 pixels while A holds one more, needing 65 pages. A line ending at 900
@@ -269,7 +270,7 @@ in the README as weaknesses.
    * - R32
      - After the last access of a burst the gate drops the edge that would have deselected the macro. The port
        clock rests low with cs set, so wl_en = clk_bar AND cs keeps the last row open with the precharge off for
-       the whole gap, 1.36 ms between frames at LANES = 4.
+       the whole gap, up to 1.18 ms between frames at LANES = 4.
      - Major
      - None needed. The transistor-level run holds the written word through 1.36 ms with the word line at 1.800 V:
        the cell keeps 1.800 / 0.000 V and the bit lines 1.365 / 0.000 V, the write driver is released within the

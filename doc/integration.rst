@@ -142,11 +142,10 @@ neither a repeated beat nor a dropped tvalid, so its input budget is the tightes
 The pin-order file ``flow/pin_order.txt`` is a hand-off item. It lists every pin with its edge in order of
 increasing coordinate: on the north edge west to east, ``s_axis_tdata[0]`` to ``[31]``, tuser, tlast, tvalid,
 tready, then the output stream in the same order, and on the west edge the clock, reset, test and scan pins from
-south to north. The neighbour's pins must follow the same order. Since release 1.2 the input stream's 36 pins sit
-0.92 um apart from x = 920.69 um to 952.89 um, over the channel between the second and third SRAM columns, and
-the output stream's 36 pins 2.76 um apart from x = 2822.79 um to 2919.39 um, over the output pool's read channel.
-The 37 west pins lie 6.8 um apart from y = 940.10 um to 1184.90 um, at the middle of the band between the two
-tiers of SRAMs. The die is 3393.88 x 2124.32 um.
+south to north. The neighbour's pins must follow the same order. The input stream's pins sit over the channel
+between the second and third SRAM columns, the output stream's over the output pool's read channel, and the west
+pins at the middle of the band between the two tiers of SRAMs. Their coordinates are in ``angklung_edi.lef``, and
+the die and pin pitches of the present layout under Figures that follow the outline.
 ``make check-floorplan``
 (``scripts/check_floorplan.tcl``) holds the placed design to the file, and the routed design keeps the pins that
 placement gave it.
@@ -233,7 +232,7 @@ rising edge of clk_core after ``rst_n`` rises (the fourth if it rises within the
 ``s_axis_tready`` rises at the fourth. Until then ``s_axis_tready`` and ``m_axis_tvalid`` are 0. With
 ``test_mode`` at 1 the synchronizer and the copies are bypassed and ``rst_n`` acts on the flops directly, so it
 must be held high while the chains shift. In functional use ``test_mode`` and ``scan_en`` are
-tied to 0 and ``scan_out`` is 0.
+tied to 0, and each ``scan_out[i]`` follows the last register of chain i through a buffer, so it toggles.
 
 Capture (``test_mode`` = 1, ``scan_en`` = 0) clocks the functional paths from scan_clk, at 40 ns against their
 8.928 ns, and has no constraint set of its own.

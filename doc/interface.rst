@@ -44,7 +44,7 @@ Ports
    * - ``scan_out``
      - out
      - 16
-     - Scan chain outputs, 0 in functional use
+     - Scan chain outputs. In functional use each follows the last register of its chain.
    * - ``s_axis_tdata``
      - in
      - 32
@@ -241,8 +241,9 @@ tdata[31:30] = 10, tdata[29:24] = 0, tdata[23:16] = index and tdata[15:0] = valu
      - COND_FLAGS
      - Flagged solves counted as their records leave the blend stage. 16 bits, saturates.
 
-Words 0 to 5 are taken when the receiver accepts the request, so they follow the order of the input stream
-exactly. Word 6 is read when the packet starts and depends on how far the pipeline has got. The counters of words 2
+The receiver takes a status request when it has handled every beat ahead of it in the input stream, which is at
+most its 16 held entries after the handshake. Words 0 to 5 are read at that moment, so they follow the order of the
+input stream exactly. Word 6 is read when the packet starts and depends on how far the pipeline has got. The counters of words 2
 to 5 change only at input beats, at the beat that shows the event (the pixel with the early tlast, pixel W-1
 without tlast, the early tuser, the discarded pixel, the reserved beat or the rejected write).
 
@@ -254,8 +255,17 @@ holds the input pixel P(x, y) at column 2x and the solved pixel H(x, y) at colum
 2x and D(x, y) at 2x + 1. The first beat of A_0 carries tuser, and the last beat of every row carries tlast. Frames
 leave in the order they arrived, each complete, even when the input stops after the last pixel of a frame.
 
-A status packet goes out at the next row boundary after the request, or at once when no row is in progress, so it
-never splits a row. A row is in progress from the presentation of its first beat until its last beat is taken.
+A status packet goes out at the first row boundary after the receiver takes the request, or at once when no row is
+in progress then, so it never splits a row. Rows that the beats ahead of the request complete may therefore leave
+between the request and its packet. With no row in progress and nothing held ahead, the packet's first beat is
+presented 6 cycles after the handshake, at LANES = 2 and 4. A row is in progress from the presentation of its first
+beat until its last beat is taken.
+
+Row A_y is presented as its columns are made, while input line y + 2 is still arriving, so it ends only once that
+line has arrived in full. A packet requested while a row is in progress therefore leaves only after the source has
+sent the input that completes that row (line y + 2 for row A_y). When the input pauses inside a frame, the block
+sends every output beat that the received pixels decide, the same set as under reset in mid-traffic, and no more
+until the input resumes.
 
 The output side throttles the input through a pool of 64 pages of 32 words. Two pages are reserved for every 16
 output columns of a row pair when their slot is issued, so a stalled sink eventually stops the input, and
@@ -272,7 +282,8 @@ The receiver has three states.
 - IN_FRAME. Pixels fill the line up to FRAME_WIDTH of the frame's own copy (W below). When the line holds W pixels
   it is complete, and after line H of the frame's copy the frame ends and the receiver returns to WAIT_SOF.
 - DROP_TO_TLAST. Pixels are dropped up to and including the next pixel with tlast. The receiver then returns to
-  IN_FRAME, or to WAIT_SOF if the line before the drop was the last one.
+  IN_FRAME, or to WAIT_SOF if the line before the drop was the last one. A pixel with tuser ends the drop and
+  starts a frame.
 
 The frame configuration FIFO has four entries. An entry is freed when the last record of its frame leaves the blend
 stage. While all four are in use, a pixel with tuser waits with ``s_axis_tready`` low.
@@ -296,8 +307,9 @@ Where requests meet
    * - Several writes between two frames
      - Applied in stream order, the last write to an address wins. All of them reach the next frame.
    * - tlast early (pixel c < W - 1)
-     - The line is padded to W pixels by repeating pixel c, one LINE_ERRORS. ``s_axis_tready`` is low while the
-       padding is written.
+     - The line is padded to W pixels by repeating pixel c, one LINE_ERRORS. Beats after it wait in the receiver's
+       input queue of four beats while the padding is written, and ``s_axis_tready`` is low once that queue is
+       full.
    * - tlast late (pixels past W - 1)
      - Pixel W - 1 completes the line and counts one LINE_ERRORS. Later pixels are dropped up to and including the
        pixel with tlast.
@@ -312,9 +324,10 @@ Where requests meet
      - Discarded, one SYNC_ERRORS each, no output, until a pixel with tuser. Pixels after the last line of a frame
        are outside it, unless the receiver is still dropping to tlast.
    * - Status request while the output is stalled
-     - The request waits for the row in progress to end. Requests accepted while one is waiting merge into one
-       packet, which carries words 0 to 5 of the latest of them. A request accepted after a packet has started
-       waits for the next packet.
+     - The request waits for the row in progress to end. Requests taken while one is waiting merge into one
+       packet, which carries words 0 to 5 of the latest of them. A request taken after a packet has started waits
+       for the next packet. A request is taken when the receiver has handled the beats ahead of it (see Status
+       packet), not at its handshake.
    * - COUNTER_CLEAR against an increment
      - Clear wins when both fall in one cycle. Words 2 to 5 follow stream order, so events of beats before the
        clear are cleared and those after it count. COND_FLAGS counts only records that leave the blend stage after

@@ -167,7 +167,7 @@ A frame therefore takes 2W + H (W + 3) slots. The overhead over the WH output sl
      - Format sustained at 112 MHz
    * - 4
      - 4
-     - 1.0068
+     - 1.016
      - 1920x1080 at 50 Hz (limit 1.080)
    * - 3
      - 5
@@ -183,9 +183,14 @@ cells, and a lane came out at 27,600 cells instead of 15,000 (runs/01_first_synt
 sustains 1280x720 at 60 Hz. The specification's throughput limit is set for that format, 2.025 cycles per
 output pixel.
 
-At 960x540 a frame takes 2 x 960 + 540 x 963 = 521,940 slots, which is 2,087,760 cycles at LANES = 4 for 2,073,600
-output pixels, or 1.0068 cycles per pixel. 1920x1080 at 50 Hz is 103.68 Mpixel/s, and 112 MHz allows
-112 / 103.68 = 1.080 cycles per pixel, so the target holds with 7% to spare. The frame takes 18.64 ms of the 20 ms.
+At 960x540 a frame takes 2 x 960 + 540 x 963 = 521,940 slots, which would be 2,087,760 cycles at LANES = 4 for
+2,073,600 output pixels. At LANES = 4 and 960-wide lines the slot sequencer also waits for page credit, about 36
+cycles a line: the output slots at x mod 16 = 0 find fewer than two credits while row B of the line pair before
+drains from the 64-page pool. Back-to-back 960x4, 960x12 and 960x20 frames, always valid and always ready, have
+output frame periods of 23,196, 54,300 and 85,408 cycles against 23,092, 53,908 and 84,724 from the slot count, and
+960x540 takes about 2,107,300 cycles, or 1.016 cycles per pixel. At height 4, widths up to 896 keep the slot count.
+1920x1080 at 50 Hz is 103.68 Mpixel/s, and 112 MHz allows 112 / 103.68 = 1.080 cycles per pixel, so the target
+holds with 6% to spare. The frame takes 18.82 ms of the 20 ms.
 
 At LANES = 2 the 640x360 input of 1280x720 takes 2 x 640 + 360 x 643 = 232,760 slots, or 1,862,080 cycles, against
 1,866,667 cycles in a 60 Hz frame. The margin is 0.25%, so the three margin slots per line matter: four would still
@@ -371,7 +376,7 @@ cs holds.
   deselected from reset on, whatever its select flop held at power-up.
 
 ``make sram-idle`` runs these states at transistor level from the kit's netlist and device models at the typical
-corner and 27 C. The idle stretch is 1.36 ms, the gap between 960x540 frames at 50 Hz at LANES = 4. The column
+corner and 27 C. The idle stretch is 1.36 ms, longer than the 1.18 ms gap between 960x540 frames at 50 Hz at LANES = 4. The column
 model has two data bits, each with its four columns at full height (128 cells and two dummy rows on every bit line
 pair, so the bit lines carry the macro's own leakage), the full replica column, and the kit's word line driver,
 precharge, column mux, sense amplifier and write driver. The other rows hold the complement of the open row.

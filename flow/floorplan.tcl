@@ -177,6 +177,7 @@ foreach column $columns {
 
 # Gap east of each column: to the next column, and after the last one to the core's east edge.
 set gaps {}
+set gap_nets {}
 set channel_report {}
 for {set i 0} {$i < [llength $sides]} {incr i} {
   lassign [lindex $sides $i] insts west_edge east_edge
@@ -196,6 +197,7 @@ for {set i 0} {$i < [llength $sides]} {incr i} {
     lset tier_nets 1 [expr {[lindex $tier_nets 1] + [llength $output_pins]}]
   }
   set nets [tcl::mathfunc::max {*}$tier_nets]
+  lappend gap_nets $nets
   if {$nets > 0} {
     set width [expr {max($least_channel, $nets * $um_per_net) + 2 * $halo}]
   } else {
@@ -295,6 +297,38 @@ if {$core_width < $block_width && $outline_mode eq "channels"} {
     }
     lset gaps $i $gap
   }
+
+  # Each column snaps to the track phase, so the east gap takes what the columns leave, which went from 11 to 31 um
+  # for 0.7% less cell area. Its middle carried 16 nets at 48% of its tracks at 10.8 um (release 1.3), against
+  # the 36 that the count gives it, so width there beyond EAST_GAP_LEAST goes back to the inner channels, a phase
+  # step each. A channel with nets that has no rows comes first: cut_rows left none in a 25.06 um gap, and the
+  # input stream's buffers then stood 430 um from their pins. Then the channel with the most nets for its width
+  # between the halos.
+  set east_least [expr {[info exists ::env(EAST_GAP_LEAST)] ? $::env(EAST_GAP_LEAST) : 10.0}]
+  set row_gap 29.0
+  set east [expr {$core_width - 7 * $rotated_width - [tcl::mathop::+ {*}[lrange $gaps 0 end-1]]}]
+  while {$east - $reserved_pitch >= $east_least} {
+    set busiest -1
+    set load 0.0
+    for {set i 0} {$i + 1 < [llength $gaps]} {incr i} {
+      set fill [expr {[lindex $gap_nets $i] / ([lindex $gaps $i] - 2 * $halo)}]
+      if {[lindex $gap_nets $i] > 0 && [lindex $gaps $i] < $row_gap} {
+        set fill [expr {$fill + 1000.0}]
+      }
+      if {$fill > $load} {
+        set busiest $i
+        set load $fill
+      }
+    }
+    lset gaps $busiest [expr {[lindex $gaps $busiest] + $reserved_pitch}]
+    set east [expr {$east - $reserved_pitch}]
+  }
+  for {set i 0} {$i + 1 < [llength $gaps]} {incr i} {
+    if {[lindex $gap_nets $i] > 0 && [lindex $gaps $i] < $row_gap} {
+      error [format "floorplan: gap %d of %.2f um holds no rows for the cells at its pins" $i [lindex $gaps $i]]
+    }
+  }
+  lset gaps end $east
   set channel_report [lmap line $channel_report gap $gaps {
     regsub {[\d.]+ um$} $line [format "%.2f um" $gap]
   }]

@@ -54,7 +54,8 @@ FLOW_ENV = $(LAYOUT_SETTINGS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
   SRAM_LIB=$(SRAM_LIB) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts global-route route compliance gds views routed-timing signoff check-floorplan test-floorplan-check check-outline test-outline-check pictures versions FORCE
+.PHONY: all synth floorplan pdn place cts global-route route compliance gds views routed-timing \
+  sram-check-derate test-sram-check-derate signoff check-floorplan test-floorplan-check check-outline test-outline-check pictures versions FORCE
 
 all: place
 
@@ -226,7 +227,8 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 # The project's own checks, then the complete sign-off run, which runs even when a check fails.
 PROJECT_CHECKS := compliance test-compliance skew test-skew-read scan-sim test-scan-sim equiv test-equiv-layout xcheck xcheck-netlist rate test-rate \
   check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check compare-views \
-  test-compare-views check-views-top test-views-top routed-timing sram-unit test-sram-unit line-record-unit test-mutant-94 bench-four-state test-port-check test-mutant-equiv \
+  test-compare-views check-views-top test-views-top routed-timing sram-check-derate test-sram-check-derate \
+  sram-unit test-sram-unit line-record-unit test-mutant-94 bench-four-state test-port-check test-mutant-equiv \
   shift-reset test-shift-reset sram-idle test-sram-idle channel-load test-channel-load cell-area test-cell-area
 signoff: gds views
 	@status=0; $(MAKE) -k $(PROJECT_CHECKS) || status=1; \
@@ -379,6 +381,37 @@ routed-timing: $(ECO_PORTS).odb
 	    if grep -q "^$(TOP):slack" signoff/pending; then echo "routed-timing: $$kind $$wns ns, listed in signoff/pending"; \
 	    else echo "routed-timing: $$kind WNS $$wns ns is negative"; exit 1; fi; fi; \
 	done
+
+# SRAM CHECK DERATES
+# In both modes and every role, the macro's setup and hold margins must scale exactly as its clock-to-output delay,
+# late and early. Read on the synthesized netlist with ideal clocks, one session a mode and role.
+SRAM_DERATE_ROLES := flow slow typical fast
+SRAM_DERATE_DIR ?= $(BUILD)/sram_derate
+SRAM_DERATE_SDCS ?= $(FUNC_SDC) $(SHIFT_SDC)
+SRAM_DERATE_ENV = TOP=$(TOP) LIB=$(SLOW_LIB) NETLIST=$(NETLIST) SRAM_LIB=$(SRAM_LIB)
+
+sram-check-derate: $(NETLIST) $(SRAM_LIB)
+	@mkdir -p $(SRAM_DERATE_DIR)
+	@status=0; for sdc in $(SRAM_DERATE_SDCS); do for role in $(SRAM_DERATE_ROLES); do \
+	  log=$(SRAM_DERATE_DIR)/$$(basename $$sdc .sdc)_$$role.log; \
+	  env $(SRAM_DERATE_ENV) MODE_SDC=$$sdc SIGNOFF_ROLE=$$role sta -exit -no_splash scripts/sram_check_derate.tcl \
+	    > $$log 2>&1 || status=1; \
+	  if [ $$(grep -c '^SRAM DERATE PASS' $$log) -ne 2 ]; then status=1; fi; \
+	  grep '^SRAM DERATE' $$log || { echo "sram-check-derate: no result in $$log"; tail -3 $$log; status=1; }; \
+	done; done; exit $$status
+
+# The check must fail on constraints that derate the macro's delays but not its checks.
+test-sram-check-derate: $(NETLIST) $(SRAM_LIB)
+	@mkdir -p $(SRAM_DERATE_DIR)_bad
+	sed '/-cell_check/d' $(FUNC_SDC) > $(SRAM_DERATE_DIR)_bad/func.sdc
+	@if cmp -s $(FUNC_SDC) $(SRAM_DERATE_DIR)_bad/func.sdc; then \
+	  echo "test-sram-check-derate: FAIL, the edit matched nothing in the constraints"; exit 1; fi
+	@if $(MAKE) --no-print-directory sram-check-derate SRAM_DERATE_SDCS=$(SRAM_DERATE_DIR)_bad/func.sdc \
+	  SRAM_DERATE_DIR=$(SRAM_DERATE_DIR)_bad/runs > $(SRAM_DERATE_DIR)_bad/check.log 2>&1; then \
+	  echo "test-sram-check-derate: FAIL, checks without derates passed"; exit 1; fi
+	@grep -m1 'SRAM DERATE FAIL: mode func, role slow, setup' $(SRAM_DERATE_DIR)_bad/check.log \
+	  || { tail -5 $(SRAM_DERATE_DIR)_bad/check.log; echo "test-sram-check-derate: FAIL, the check failed for another reason"; exit 1; }
+	@echo "test-sram-check-derate: PASS, the checks without derates failed, as they must"
 
 # CHECKS
 CHECK_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) PIN_ORDER=flow/pin_order.txt

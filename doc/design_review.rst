@@ -110,8 +110,9 @@ and then fixed in the plan. No requirement was eased. The last column names the 
        twice as slow as typical.
      - Serious
      - Fixed in the specification. The constraints derive the slow and fast SRAM derates from the kit's ss/tt and
-       ff/tt standard-cell delay ratios.
-     - sign-off's constraint and timing checks at both corners (figures remain estimates)
+       ff/tt standard-cell delay ratios, and apply them to the macro's delays and to its setup and hold checks.
+     - sign-off's constraint and timing checks at both corners (figures remain estimates); ``make
+       sram-check-derate`` and ``make test-sram-check-derate``
    * - R15
      - With the output pool full, results already in the lanes and the back pipeline have nowhere to go.
      - Serious

@@ -267,8 +267,8 @@ Estimates
 
 The SRAMs have a typical Liberty view only. These figures rest on it and are estimates:
 
-- the timing of every path into or out of an SRAM, which the constraints derate from typical by the kit's
-  corner ratios, and with it the internal minimum period that the timing models state;
+- the timing of every path into or out of an SRAM, whose delays and setup and hold checks the constraints derate
+  from typical by the kit's corner ratios, and with it the internal minimum period that the timing models state;
 - the power on the workload;
 - the static drop, which also takes each SRAM at 6 mW.
 

@@ -906,7 +906,12 @@ leaves about 3.9 ns for register setup and skew, so we keep the output register 
 SRAM read data appears after the falling edge, so its path has half a period, 4.464 ns, less 0.27 ns uncertainty.
 The typical Liberty gives 0.38 to 0.53 ns from the falling edge to dout. The constraints derate the macros for the
 slow and fast corners by the kit's ss/tt and ff/tt standard-cell delay ratios, which at roughly 2 gives about 1.1 ns.
-With about 0.3 ns of wire and 0.2 ns of setup at the register beside the macro, about 2.5 ns remain. All SRAM path
+With about 0.3 ns of wire and 0.2 ns of setup at the register beside the macro, about 2.5 ns remain. The same
+factors scale the macro's setup and hold checks (``-cell_check``), so its 0.103 ns setup on address, mask, data
+and selects is timed as 0.20 ns at the slow corner and its -0.056 ns hold as -0.033 ns at the fast one, and
+``make sram-check-derate`` holds both to the scale of the macro's clock-to-output in every mode and role. The
+timer applies no derate to the macro's 0.978 ns minimum pulse width, which at 1.95 times would be 1.91 ns against
+the 4.464 ns clock phase. All SRAM path
 figures rest on the typical-only model and are estimates.
 
 Checks

@@ -25,6 +25,8 @@ step() {
 
 step signoff-function make signoff-function
 step synthesis make synth
+step sram-check-derate make sram-check-derate
+step sram-check-derate-fails make test-sram-check-derate
 step xcheck-rtl make xcheck
 step sram-unit make sram-unit
 step sram-unit-fails make test-sram-unit

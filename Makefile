@@ -54,7 +54,7 @@ FLOW_ENV = $(LAYOUT_SETTINGS) TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF
   SRAM_LIB=$(SRAM_LIB) SDC_FILE=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place cts global-route route compliance gds views routed-timing \
+.PHONY: all synth floorplan pdn place cts global-route route compliance gds views routed-timing test-routed-timing \
   sram-check-derate test-sram-check-derate signoff check-floorplan test-floorplan-check check-outline test-outline-check pictures versions FORCE
 
 all: place
@@ -227,7 +227,7 @@ $(FINAL).gds: $(ECO_PORTS).odb scripts/merge_gds.py
 # The project's own checks, then the complete sign-off run, which runs even when a check fails.
 PROJECT_CHECKS := compliance test-compliance skew test-skew-read scan-sim test-scan-sim equiv test-equiv-layout xcheck xcheck-netlist rate test-rate \
   check-floorplan test-floorplan-check check-outline test-outline-check check-abstract test-abstract-check compare-views \
-  test-compare-views check-views-top test-views-top routed-timing sram-check-derate test-sram-check-derate \
+  test-compare-views check-views-top test-views-top routed-timing test-routed-timing sram-check-derate test-sram-check-derate \
   sram-unit test-sram-unit line-record-unit test-mutant-94 bench-four-state test-port-check test-mutant-equiv \
   shift-reset test-shift-reset sram-idle test-sram-idle channel-load test-channel-load cell-area test-cell-area
 signoff: gds views
@@ -371,16 +371,47 @@ test-views-top: $(VIEW).lef $(VIEW)_func_ss_100C_1v60.lib
 	@echo "test-views-top: PASS, the buried pin failed the route, as it must"
 
 # ROUTED TIMING
-# Negative slack after routing fails the landing unless signoff/pending lists the slack check.
+# The final database, from which the GDS and the views are made, in both modes: setup at the slow corner and hold
+# at the fast one, on the last ECO stage's extraction. Negative slack fails the landing unless signoff/pending lists
+# the slack check.
+ROUTED_TIMING_DB ?= $(ECO_PORTS).odb
+ROUTED_TIMING_SPEF ?= $(ECO_PORTS).spef
+ROUTED_TIMING_DIR ?= $(BUILD)/routed_timing
+ROUTED_TIMING_ENV = TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) FAST_LIB=$(FAST_LIB) \
+  SRAM_LIB=$(SRAM_LIB) LAYOUT_DB=$(ROUTED_TIMING_DB) LAYOUT_SPEF=$(ROUTED_TIMING_SPEF)
+
 routed-timing: $(ECO_PORTS).odb
-	@grep '^eco: \(setup\|hold\) WNS' $(BUILD)/eco_func/eco.log $(BUILD)/eco_shift/eco.log
-	@for kind in setup hold; do \
-	  wns=$$(sed -n "s/^eco: $$kind WNS \(-*[0-9.]*\) ns.*/\1/p" $(BUILD)/eco_func/eco.log); \
-	  if [ -z "$$wns" ]; then echo "routed-timing: no $$kind figure in the route log"; exit 1; fi; \
-	  if awk "BEGIN {exit !($$wns < 0)}"; then \
-	    if grep -q "^$(TOP):slack" signoff/pending; then echo "routed-timing: $$kind $$wns ns, listed in signoff/pending"; \
-	    else echo "routed-timing: $$kind WNS $$wns ns is negative"; exit 1; fi; fi; \
-	done
+	@mkdir -p $(ROUTED_TIMING_DIR)
+	@status=0; for sdc in $(FUNC_SDC) $(SHIFT_SDC); do \
+	  mode=$$(basename $$sdc .sdc); log=$(ROUTED_TIMING_DIR)/$$mode.log; \
+	  if ! env $(ROUTED_TIMING_ENV) MODE_SDC=$$sdc $(PNR_COMMAND) scripts/routed_timing.tcl > $$log 2>&1; then \
+	    echo "routed-timing: the $$mode session failed"; tail -5 $$log; status=1; continue; fi; \
+	  for kind in setup hold; do \
+	    wns=$$(sed -n "s/^routed timing: $$mode $$kind WNS \(-*[0-9.]*\) ns.*/\1/p" $$log); \
+	    if [ -z "$$wns" ]; then echo "routed-timing: no $$mode $$kind figure in $$log"; status=1; \
+	    elif awk "BEGIN {exit !($$wns < 0)}"; then \
+	      if grep -q "^$(TOP):slack" signoff/pending; then echo "routed-timing: $$mode $$kind WNS $$wns ns, listed in signoff/pending"; \
+	      else echo "routed-timing: $$mode $$kind WNS $$wns ns is negative"; status=1; fi; \
+	    else echo "routed-timing: $$mode $$kind WNS $$wns ns"; fi; \
+	  done; \
+	done; exit $$status
+
+# The gate must fail on a final database with four delay buffers in front of the first cell on m_axis_tready, a
+# change after the functional ECO stage that leaves its log as it was.
+ROUTED_TIMING_BAD := $(BUILD)/routed_timing_bad
+
+test-routed-timing: $(ECO_PORTS).odb
+	@mkdir -p $(ROUTED_TIMING_BAD)
+	env TECH_LEF=$(TECH_LEF) CELL_LEF=$(CELL_LEF) SRAM_LEF=$(SRAM_LEF) SLOW_LIB=$(SLOW_LIB) INPUT_DB=$(ECO_PORTS).odb \
+	  OUTPUT_DB=$(ROUTED_TIMING_BAD)/slow_port.odb $(PNR_COMMAND) scripts/slow_port_buffer.tcl \
+	  > $(ROUTED_TIMING_BAD)/slow_port.log 2>&1 || { tail -5 $(ROUTED_TIMING_BAD)/slow_port.log; exit 1; }
+	@grep '^slow port buffer:' $(ROUTED_TIMING_BAD)/slow_port.log
+	@if $(MAKE) --no-print-directory routed-timing ROUTED_TIMING_DB=$(ROUTED_TIMING_BAD)/slow_port.odb \
+	  ROUTED_TIMING_DIR=$(ROUTED_TIMING_BAD) > $(ROUTED_TIMING_BAD)/gate.log 2>&1; then \
+	  cat $(ROUTED_TIMING_BAD)/gate.log; echo "test-routed-timing: FAIL, the slowed port path passed the gate"; exit 1; fi
+	@grep 'routed-timing: func setup WNS .* is negative' $(ROUTED_TIMING_BAD)/gate.log \
+	  || { cat $(ROUTED_TIMING_BAD)/gate.log; echo "test-routed-timing: FAIL, the gate failed for another reason"; exit 1; }
+	@echo "test-routed-timing: PASS, the slowed port path failed the gate, as it must"
 
 # SRAM CHECK DERATES
 # In both modes and every role, the macro's setup and hold margins must scale exactly as its clock-to-output delay,

@@ -52,6 +52,7 @@ step mutant-proof-fails make test-mutant-equiv
 step scan-shift make scan-sim
 step scan-shift-fails make test-scan-sim
 step routed-timing make routed-timing
+step routed-timing-fails make test-routed-timing
 step compliance make compliance
 step compliance-fails make test-compliance
 step channel-load make channel-load

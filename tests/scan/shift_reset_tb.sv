@@ -93,6 +93,8 @@ module shift_reset_tb;
   end
 
   // RUN SETTINGS AND STATE
+  // The checked frame is the case's first, sent with its two size writes and compared with the first 4 x W x H
+  // output beats, so the case must begin with a whole frame that uses only those writes.
   string case_name = "back_to_back";
   int unsigned seed = 1;
   int shift_cycles = 1000;

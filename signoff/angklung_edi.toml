@@ -50,8 +50,8 @@ from_ns = "first_output_ns"
 to_ns = "last_output_ns"
 # Feed points written by scripts/power_sources.py from the final DEF: where the chip's straps meet the block, the
 # west and east ends of every second met5 strap and the north and south ends of every second met4 strap.
-sources.VPWR = [["met5", 9.28, 11.22], ["met5", 3162.42, 11.22], ["met5", 9.28, 725.89], ["met5", 3162.42, 725.89], ["met5", 9.28, 834.69], ["met5", 3162.42, 834.69], ["met5", 9.28, 943.49], ["met5", 3162.42, 943.49], ["met5", 9.28, 1052.29], ["met5", 3162.42, 1052.29], ["met5", 9.28, 1161.09], ["met5", 3162.42, 1161.09], ["met5", 9.28, 1269.89], ["met5", 3162.42, 1269.89], ["met5", 9.28, 1971.66], ["met5", 3162.42, 1971.66], ["met4", 443.90, 8.92], ["met4", 443.90, 1976.68], ["met4", 1345.96, 8.92], ["met4", 1345.96, 1976.68], ["met4", 2251.70, 8.92], ["met4", 2251.70, 1976.68]]
-sources.VGND = [["met5", 9.28, 7.82], ["met5", 3162.42, 7.82], ["met5", 9.28, 698.69], ["met5", 3162.42, 698.69], ["met5", 9.28, 807.49], ["met5", 3162.42, 807.49], ["met5", 9.28, 916.29], ["met5", 3162.42, 916.29], ["met5", 9.28, 1025.09], ["met5", 3162.42, 1025.09], ["met5", 9.28, 1133.89], ["met5", 3162.42, 1133.89], ["met5", 9.28, 1242.69], ["met5", 3162.42, 1242.69], ["met5", 9.28, 1975.06], ["met5", 3162.42, 1975.06], ["met4", 435.16, 6.20], ["met4", 435.16, 1974.86], ["met4", 1332.62, 6.20], ["met4", 1332.62, 1974.86], ["met4", 2256.76, 6.20], ["met4", 2256.76, 1974.86]]
+sources.VPWR = [["met5", 9.28, 11.22], ["met5", 3159.20, 11.22], ["met5", 9.28, 725.89], ["met5", 3159.20, 725.89], ["met5", 9.28, 834.69], ["met5", 3159.20, 834.69], ["met5", 9.28, 943.49], ["met5", 3159.20, 943.49], ["met5", 9.28, 1052.29], ["met5", 3159.20, 1052.29], ["met5", 9.28, 1161.09], ["met5", 3159.20, 1161.09], ["met5", 9.28, 1269.89], ["met5", 3159.20, 1269.89], ["met5", 9.28, 1971.66], ["met5", 3159.20, 1971.66], ["met4", 443.90, 8.92], ["met4", 443.90, 1976.68], ["met4", 1345.96, 8.92], ["met4", 1345.96, 1976.68], ["met4", 2247.10, 8.92], ["met4", 2247.10, 1976.68]]
+sources.VGND = [["met5", 9.28, 7.82], ["met5", 3159.20, 7.82], ["met5", 9.28, 698.69], ["met5", 3159.20, 698.69], ["met5", 9.28, 807.49], ["met5", 3159.20, 807.49], ["met5", 9.28, 916.29], ["met5", 3159.20, 916.29], ["met5", 9.28, 1025.09], ["met5", 3159.20, 1025.09], ["met5", 9.28, 1133.89], ["met5", 3159.20, 1133.89], ["met5", 9.28, 1242.69], ["met5", 3159.20, 1242.69], ["met5", 9.28, 1975.06], ["met5", 3159.20, 1975.06], ["met4", 435.16, 6.20], ["met4", 435.16, 1974.86], ["met4", 1337.22, 6.20], ["met4", 1337.22, 1974.86], ["met4", 2256.76, 6.20], ["met4", 2256.76, 1974.86]]
 
 [[fault]]
 name = "tx_valid_unreset"

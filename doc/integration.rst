@@ -166,15 +166,15 @@ take 1.8 V on the same nets. The chip's met5 straps must meet the block's met5 s
 edges, and its met4 straps the met4 strap ends on the north and south edges, at the supply pins of the abstract.
 
 The specification allows 3% static drop per rail across both levels together, since their drops add. Sign-off
-fed the block at 22 points on its edges and measured 1.47% (26.4 mV) on VPWR and 1.48% (26.7 mV) on VGND with
-each SRAM at 6 mW, at the workload's activity (release 1.3 run, runs/22_release_1_3.rst), worst in the middle of
+fed the block at 22 points on its edges and measured 1.47% (26.5 mV) on VPWR and 1.50% (27.1 mV) on VGND with
+each SRAM at 6 mW, at the workload's activity (release 1.4 run, runs/23_release_1_4.rst), worst in the middle of
 the band between the SRAM tiers. Since release 1.2 the band meets no north or south edge, so most of its
 feed comes through the met5 strap ends on the west and east edges. The chip's grid must therefore hold its own
-drop at the block's supply pins to 1.53% on VPWR and 1.52% on VGND, and feed at least those strap ends. The drop
+drop at the block's supply pins to 1.53% on VPWR and 1.50% on VGND, and feed at least those strap ends. The drop
 figures rest on the SRAMs' typical view and the 6 mW assumption, so they are estimates.
 
-The block takes 239.9 mW on the workload at tt_025C_1v80 (release 1.3 run, runs/22), of which 90.0 mW are the
-SRAMs, 53.9 mW the clock network, 49.8 mW sequential and 46.2 mW combinational cells. Release 1.0
+The block takes 239.9 mW on the workload at tt_025C_1v80 (release 1.4 run, runs/23), of which 90.0 mW are the
+SRAMs, 54.1 mW the clock network, 49.5 mW sequential and 46.4 mW combinational cells. Release 1.0
 took 371.7 mW. The SRAMs' share comes from their typical view, which books the same clock-pin energy at every edge
 whether the chip select is active or not. The port clocks are now gated to their accesses, which removes the idle
 edges from that count, so on silicon the saving is likely smaller than the figure shows and the figure is an
@@ -216,11 +216,11 @@ so the macros see every edge of ``scan_clk`` and their contents are not kept acr
 ``scripts/clock_skew.tcl`` (``make skew``) reports the skew over the registers, the spread of the stream port
 registers about the mean, how late the latest SRAM clock pin comes, and how far each read data register comes
 after its macro's clock pin, in both modes and at both corners. Each SRAM clock pin is delayed on purpose by a few
-clock buffers, so that no read data register takes ``dout`` after its macro's next edge. On the release 1.3 layout
-the mean insertion delay is 4.520 ns at the slow corner and 1.782 ns at the fast one, the skew 0.449 ns and
-0.193 ns against the specification's 0.6 ns, the port registers lie within 0.168 ns of the mean, and every read
-data register comes before its macro's clock pin, by 0.155 ns at the least at the slow corner and 0.052 ns at the
-fast one (runs/22_release_1_3.rst). Release 1.0 had 6.40 ns of insertion
+clock buffers, so that no read data register takes ``dout`` after its macro's next edge. On the release 1.4 layout
+the mean insertion delay is 4.453 ns at the slow corner and 1.754 ns at the fast one, the skew 0.549 ns and
+0.228 ns against the specification's 0.6 ns, the port registers lie within 0.139 ns of the mean, and every read
+data register comes before its macro's clock pin, by 0.103 ns at the least at the slow corner and 0.026 ns at the
+fast one (runs/23_release_1_4.rst). Release 1.0 had 6.40 ns of insertion
 delay.
 
 Reset and test
@@ -277,7 +277,7 @@ The stream port paths of the models touch no SRAM.
 Figures that follow the outline
 -------------------------------
 
-These come from the release 1.3 layout (commit 1e290cc), from its release run (runs/22_release_1_3.rst) and from
+These come from the release 1.4 layout (commit 5975b7e), from its release run (runs/23_release_1_4.rst) and from
 the views and project checks made in that run.
 
 .. list-table::
@@ -288,39 +288,39 @@ the views and project checks made in that run.
      - Value
      - Record
    * - die, core
-     - 3171.7 x 1982.9 um (6,289,100 um2), 3155.1 x 1972.0 um
-     - release 1.3
+     - 3168.5 x 1982.9 um (6,282,716 um2), 3151.9 x 1972.0 um
+     - release 1.4
    * - reserved met4 tracks
-     - 690
-     - release 1.3
+     - 689
+     - release 1.4
    * - north and west signal pins
      - 36 input stream pins 0.92 um apart over the gap between the second and third ring columns, 36 output stream
        pins 0.92 um apart over the pool's read channel, 37 west pins, in the order of flow/pin_order.txt
-     - release 1.3
+     - release 1.4
    * - supply pins in the abstract
-     - VPWR 42, VGND 42, at the ends of the met5 and met4 straps on the block's edges
-     - release 1.3
+     - VPWR 43, VGND 43, at the ends of the met5 and met4 straps on the block's edges
+     - release 1.4
    * - static drop, VGND and VPWR
-     - 1.48% (26.7 mV) and 1.47% (26.4 mV) (estimate)
-     - release 1.3
+     - 1.50% (27.1 mV) and 1.47% (26.5 mV) (estimate)
+     - release 1.4
    * - power on the workload
      - 239.9 mW (estimate)
-     - release 1.3
+     - release 1.4
    * - mean clock arrival at the registers, func, without derates
-     - 4.402 ns slow, 1.589 ns fast, 2.425 ns typical
-     - release 1.3 views
+     - 4.354 ns slow, 1.569 ns fast, 2.394 ns typical
+     - release 1.4 views
    * - mean clock arrival at the registers, shift, without derates
-     - 4.363 ns slow, 1.575 ns fast
-     - release 1.3 views
+     - 4.335 ns slow, 1.561 ns fast
+     - release 1.4 views
    * - mean clock insertion delay, func, slow and fast corner, with 5% derates
-     - 4.520 ns and 1.782 ns
-     - make skew in the release 1.3 run
+     - 4.453 ns and 1.754 ns
+     - make skew in the release 1.4 run
    * - skew over the registers, slow and fast corner, with 5% derates
-     - 0.449 ns and 0.193 ns
-     - make skew in the release 1.3 run
+     - 0.549 ns and 0.228 ns
+     - make skew in the release 1.4 run
    * - stream port registers from the mean, slow and fast
-     - 0.168 ns and 0.071 ns
-     - make skew in the release 1.3 run
+     - 0.139 ns and 0.078 ns
+     - make skew in the release 1.4 run
    * - spare cells
      - 1,104 in 92 clusters with 92 ties (section Spare cells)
-     - release 1.3
+     - release 1.4

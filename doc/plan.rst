@@ -759,8 +759,12 @@ ring slot face the channel, since their select pairs them. The pool selects amon
 both of its read buses count in full. Stream pins over a channel add their nets to its upper tier. Tied and open
 pins take no track out of the channel. Raw vertical tracks are met2 at 0.46 um and four of every five met4 tracks
 at 0.92 um, 3.04 a um, and a 5 um halo lies on both sides. At the specified outline the channels share the width
-that the columns leave in proportion to these counts. The last gap is what is left to the core's east edge, and
-the write nets of that pool column reach their pins through it and through the die's margin outside the core.
+that the columns leave in proportion to these counts. Each column then starts on a track phase 4.6 um apart, and
+the last gap is what is left to the core's east edge. The write nets of that pool column reach their pins through
+it and through the die's margin outside the core, and its middle carried 16 nets at 10.8 um, so width there beyond
+10 um goes back to the inner channels a phase step at a time. A channel with nets and no rows comes first
+(``cut_rows`` left none at 25.06 um and rows of 19.4 um at 29.66 um), then the channel with the most nets for its
+width between the halos.
 
 .. list-table::
    :header-rows: 1
@@ -781,7 +785,7 @@ the write nets of that pool column reach their pins through it and through the d
    * - ring slots 2 and 3, both halves
      - 62
      - 62
-     - 38.9 um
+     - 34.3 um
    * - ring column 4 (idle) and diagonal buffer port 0
      - 62
      - 62
@@ -797,7 +801,7 @@ the write nets of that pool column reach their pins through it and through the d
    * - second pool column port 0 and east edge
      - 36
      - 36
-     - 10.8 um to the core's edge
+     - 11.9 um to the core's edge
 
 Release 1.2 sized its channels at 35% of their tracks, because narrower channels had ended global route with more
 edges over capacity than the stage then accepted, and none of them was routed in detail. The channel load report
@@ -825,11 +829,11 @@ specification counts it. The core is 1.6 times as wide as it is tall.
    * - Quantity
      - release 1.1, band above
      - release 1.2, band between
-     - release 1.3, at 55%
+     - release 1.4, at 55%
    * - Cell area after synthesis
      - 1.072 mm2
      - 1.072 mm2
-     - 1.058 mm2
+     - 1.051 mm2
    * - Macros with 10 um halos
      - 4.297 mm2
      - 4.297 mm2
@@ -837,11 +841,11 @@ specification counts it. The core is 1.6 times as wide as it is tall.
    * - Core
      - 3495.5 x 2186.9 um
      - 3377.3 x 2113.4 um
-     - 3155.1 x 1972.0 um
+     - 3151.9 x 1972.0 um
    * - Die
      - 3512.1 x 2197.8 um, 7.72 mm2
      - 3393.9 x 2124.3 um, 7.21 mm2
-     - 3171.7 x 1982.9 um, 6.29 mm2
+     - 3168.5 x 1982.9 um, 6.28 mm2
    * - Band
      - 760 um tall, above both tiers
      - 747 um tall
@@ -849,10 +853,11 @@ specification counts it. The core is 1.6 times as wide as it is tall.
    * - Starting utilization
      - 32.0%
      - 37.8%
-     - 55.0%
+     - 54.8%
 
 The two tiers take 2 x 683.1 = 1366.2 um of the core's height, flush with its edges, and the band the rest. At 55%
-the free core is 1.058 / 0.55 = 1.924 mm2, and with the macros and their halos the core is 6.221 mm2. The global
+the free core is 1.051 / 0.55 = 1.911 mm2, and with the macros and their halos the core is 6.208 mm2; the
+snapping of the core to sites and rows makes it 6.216 mm2, 54.8%. The global
 placer then reports a minimum feasible density of 85%, counting two padding sites on every cell, and the detailed
 router completes the layout.
 

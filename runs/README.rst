@@ -411,3 +411,13 @@ stood at the freeze. Runs from record 06 on name commits of this repository.
      - 0
      - 6,289,100 (die)
      - 22_release_1_3.rst
+   * - release 1.4, SRAM check derates, specified outline, make signoff from a clean clone
+     - 5975b7e
+     - complete sign-off, SIGNOFF OPEN (sdc derate, 'tool:' row)
+     - +0.161 (sign-off)
+     - 0
+     - +0.089 (sign-off)
+     - 5,215 tracks on 1,831 edges
+     - 0
+     - 6,282,716 (die)
+     - 23_release_1_4.rst
